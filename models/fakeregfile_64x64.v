@@ -1,0 +1,29 @@
+// Simulation model of fakeregfile_64x64, written from its Liberty pins
+module fakeregfile_64x64 (
+    output reg  [63:0] rdata_out,
+    input  wire [5:0]  raddr_in,
+    input  wire        ren_in,
+    input  wire        rclk,
+    input  wire [5:0]  waddr_in,
+    input  wire        wen_in,
+    input  wire [63:0] wdata_in,
+    input  wire        wclk
+);
+
+    reg [63:0] mem [0:63];
+
+    // write port
+    always @(posedge wclk) begin
+        if (wen_in)
+            mem[waddr_in] <= wdata_in;
+    end
+
+    // read port; data is undefined after a cycle without a read
+    always @(posedge rclk) begin
+        if (ren_in)
+            rdata_out <= mem[raddr_in];
+        else
+            rdata_out <= {64{1'bx}};
+    end
+
+endmodule

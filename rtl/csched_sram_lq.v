@@ -1,0 +1,35 @@
+// 64x64 two-port launch-queue register file with its BIST collar
+module csched_sram_lq (
+    input  wire        clk,
+    input  wire        we,
+    input  wire [5:0]  waddr,
+    input  wire [63:0] wdata,
+    input  wire        re,
+    input  wire [5:0]  raddr,
+    output wire [63:0] rdata,
+    input  wire        bist_active,
+    input  wire        bist_we,
+    input  wire        bist_re,
+    input  wire [5:0]  bist_addr,
+    input  wire [63:0] bist_wdata
+);
+
+    // collar
+    wire        macro_we = bist_active ? bist_we : we;
+    wire [5:0]  macro_waddr = bist_active ? bist_addr : waddr;
+    wire [63:0] macro_wdata = bist_active ? bist_wdata : wdata;
+    wire        macro_re = bist_active ? bist_re : re;
+    wire [5:0]  macro_raddr = bist_active ? bist_addr : raddr;
+
+    fakeregfile_64x64 u_ram (
+        .wclk      (clk),
+        .rclk      (clk),
+        .wen_in    (macro_we),
+        .waddr_in  (macro_waddr),
+        .wdata_in  (macro_wdata),
+        .ren_in    (macro_re),
+        .raddr_in  (macro_raddr),
+        .rdata_out (rdata)
+    );
+
+endmodule
