@@ -1,0 +1,185 @@
+Design review
+=============
+
+The plan was reviewed before design work began, by reviewers who had no part
+in it and who were given only the requirements and the plan. The table keeps
+the result, with the fix that the specification (:doc:`plan`) now carries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 25
+
+   * -
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With the crossbar requests registered part way along the strip, each
+       arbiter copy still sees a port's record A in the cycle after granting
+       it. A is forwarded twice, and the next record B is popped without being
+       forwarded.
+     - serious
+     - The arbiter copies read the port head registers directly. A tap
+       pipeline stage, if one is needed, follows the arbiter and carries data
+       and select together.
+     - ``test=workload`` (each port changes slice every cycle, checked record
+       by record), ``make check-latency``, both planned
+   * - R2
+     - A nearly full slice pops from bank 1 while pushes fill bank 0. Bank 0
+       reaches its reserve and raises hold, while the total free count stays
+       above the drain threshold. No list is full or over age, the walker goes
+       idle, and the slice and the ports aimed at it stop.
+     - serious
+     - The pressure rule compares the emptier bank with a threshold above the
+       hold reserve, and it also fires whenever hold is up and the walker is
+       idle.
+     - ``test=storage_full`` with a long age limit, and an RTL assertion that
+       hold is not up with the walker idle for longer than the former's pick
+       latency, both planned
+   * - R3
+     - With all 32 IDs of a slice active, staggered lists need about
+       32 + 16 x 31 = 528 records, more than the 512 a slice holds. Waves
+       close at 30 or 31 lanes, still take eight beats, and launch falls to
+       about 3.75 to 3.9 lanes per cycle.
+     - serious
+     - None in hardware, since storage is fixed. The bound (up to 30 active
+       IDs per slice) is stated, the sustained workload uses 16 per slice, and
+       the all-ID case is reported.
+     - ``test=workload`` figures against the limits' goals, ``test=all_ids``
+       reported, both planned
+   * - R4
+     - With ``hresetn`` and ``trst_n`` released through synchronizers, an AHB
+       transfer in the first cycle after ``hresetn`` rises is ignored, the TAP
+       ignores TMS for two edges after ``trst_n`` rises, and a TRST pulse with
+       ``tck`` stopped does not reset the TAP.
+     - serious
+     - The slave takes ``hresetn`` directly as a synchronous reset, because
+       the AHB system releases it in step with ``hclk``. ``trst_n`` clears the
+       TAP's registers asynchronously, and these stay off the scan chains.
+     - ``test=reset_ahb`` and ``test=reset_tap`` (an access in the first cycle
+       after each reset, a TRST pulse with ``tck`` stopped), planned
+   * - R5
+     - With control registers copied into both domains, a pulse on ``rst_n``
+       alone returns the core copies to their reset values while the ``hclk``
+       copies still read back the old ones.
+     - serious
+     - All registers live in the core domain, and the slave reaches them only
+       through the request and acknowledge handshake. Both halves go idle on
+       either reset, and an access during core reset ends with ERROR.
+     - ``test=reset_core`` and ``test=reset_ahb`` (each reset alone in
+       mid-traffic, then a read-back of all control registers), planned
+   * - R6
+     - ``suspK_ready`` and ``launch_valid`` come from flops that take the
+       same synchronous reset as the logic behind them. They still show 1 at
+       the edge at which the logic enters reset, and a transfer completes
+       into logic that is being cleared.
+     - serious
+     - Both are gated by the synchronized core reset and close in the cycle
+       in which the core enters reset. C2 revises how that reset is
+       synchronized.
+     - ``test=reset_core``, ``test=reset_random``, planned
+   * - R7
+     - A lockup latch as the last element of a chain releases at 588 ps and,
+       with the route back from the west region, reaches ``scan_out`` near
+       950 ps, against the 671 ps that its 40% budget allows in func, capture
+       and mbist.
+     - serious
+     - Each chain ends with a flip-flop beside its ``scan_out`` pin. Lockup
+       latches stand only where a chain enters another partition or clock
+       domain.
+     - ``signoff`` timing of ``scan_out`` in each mode, and a chain check that
+       reads the last element of each chain, both planned
+   * - R8
+     - With ``scan_en`` held constant in all modes (0 in func, capture and
+       mbist, 1 in shift), its fanout to about 14,000 scan muxes and
+       clock-gate test pins is not timed, and the sign-off constraint check
+       fails.
+     - serious
+     - ``scan_en`` is left free in shift, timed at 10 ns with its 4 ns budget,
+       and held at 0 in the other modes.
+     - ``signoff`` timing in shift mode, with a buffer tree for ``scan_en`` in
+       the flow, planned
+   * - R9
+     - The limits' cell counts (48,000 and 34,000, which synthesis may exceed
+       by half) read as the planned sizes.
+     - serious
+     - None. The limits are set at twice each level's estimate on purpose,
+       because synthesis settings alone move the count by half. The planned
+       sizes stay 24,000 and 17,000, and counts are reported against them.
+     - cell counts of the first synthesis in the runs table, planned
+   * - R10
+     - A 32-bit write into the 128x64 descriptor macro, which has no write
+       mask, corrupts the other half of the descriptor.
+     - minor
+     - The low word is staged in a register, and the high-word write stores
+       all 64 bits.
+     - ``test=descriptors``, planned
+   * - R11
+     - AHB reads between launcher reads change the descriptor macro's output
+       in the middle of a wave.
+     - minor
+     - A descriptor register is loaded at wave start and held for the whole
+       wave.
+     - ``test=descriptors`` with AHB reads during waves and ``launch_ready``
+       stalls, planned
+   * - R12
+     - With uniformly random target slices, head-of-line blocking saturates
+       the crossbar near 2.6 records per cycle.
+     - minor
+     - None, since only the four heads can compete. Even spreading is defined
+       as four distinct slices per cycle, and the random case is reported.
+     - ``test=all_ids`` (random slices, figure reported), planned
+   * - R13
+     - Mirrored slices move their pin edges to the wrong side.
+     - minor
+     - All four slices are placed unmirrored (R0).
+     - ``make check-floorplan`` (orientation and pin sides), planned
+   * - R14
+     - An MBIST start during traffic overwrites link words and frees records
+       twice.
+     - minor
+     - A start is accepted only while the block is disabled and holds no
+       records, and a core reset must follow a run.
+     - ``test=mbist`` (a start during traffic is refused), planned
+   * - R15
+     - Four fakerams cannot all face one logic column in a slice about 90 um
+       tall, because each has its pins on one vertical edge and a column side
+       takes one stack of at most about 88 um.
+     - minor
+     - The state SRAMs run one cycle behind the link SRAMs. Only the two link
+       SRAMs are then in the pop loop, and they stand together facing the
+       walker's column.
+     - ``signoff`` setup timing of the link loop in the placed slice, planned
+   * - R16
+     - Gating the launch reads with ``launch_ready`` alone deadlocks with a
+       receiver that waits for valid before it raises ready.
+     - minor
+     - The read enable is ``launch_ready`` or an empty output register.
+     - ``test=backpressure`` (ready raised only after valid), planned
+   * - C1
+     - Full lists can starve an over-age open list for as long as traffic
+       lasts. A steady stream to one ID closes a list every 32 cycles, and
+       while launch keeps pace the full-list FIFO never empties, so full lists
+       always go first.
+     - serious
+     - After each full list the wave former takes an over-age open list next,
+       if there is one whose ID has no full list waiting. The wait is bounded,
+       and the waves of one ID stay in order.
+     - ``test=age_flush`` with a starvation case, planned
+   * - C2
+     - With ``rst_n`` asserted asynchronously, ``launch_valid`` and
+       ``suspK_ready`` change at any point in the cycle and the reset reaches
+       core register inputs untimed. A receiver that is not in reset can see a
+       partial beat, and a register can go metastable, while timing sign-off
+       sees nothing.
+     - serious
+     - ``rst_n`` is synchronized on both edges by two flops. The output is
+       the core's synchronous reset and also gates both handshake outputs,
+       which now change only after a ``clk`` edge.
+     - ``test=reset_random`` (``rst_n`` at random phases under full traffic,
+       no transfer after the ports close, ports changing only after ``clk``
+       edges), planned
+
+C1 and C2 are two further faults that the plan held, fixed in the
+specification in the same way. Runs marked planned are not built yet.

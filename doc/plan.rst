@@ -1,0 +1,668 @@
+Continuation scheduler design
+=============================
+
+The continuation scheduler ``csched`` collects shader lanes that have
+suspended at a trace or callable site, queues them by continuation ID, and
+re-forms them into 32-lane waves of one ID. A lane arrives as a 151-bit record
+(four 32-bit live values, a 16-bit wave and lane tag and a 7-bit ID). Up to
+four records arrive per cycle on the suspend ports, and formed waves leave on
+the launch port at four lanes per beat, each beat carrying the ID's 64-bit
+descriptor. The block is built in ASAP7 for 850 MHz at the slow corner, with
+scan and memory BIST for production test. What is seen at the ports and
+registers is specified in the interface specification (:doc:`interface`), and
+this document does not repeat it.
+
+The design has two levels. The top, ``csched``, holds the suspend ports and
+the crossbar, the launch queue and wave arbiter, the descriptor table, the
+AHB-Lite registers, the TAP and the memory BIST controller. It contains four
+copies of the hardened partition ``csched_slice``, named ``u_slice0`` to
+``u_slice3`` from west to east. Slice ``s`` owns the IDs whose two low bits
+equal ``s``, and consecutive IDs go to different slices. Inside a slice an ID
+is known by its five upper bits, the local ID.
+
+The parameter ``IDS_PER_SLICE`` sets how many IDs each slice holds, and it
+moves the size of the block more than anything else. It is planned at 32 and
+is set once, after the first synthesis, to a value from 16 to 32 that brings
+the total nearest 113,000 cells. An ID at or above ``4 * IDS_PER_SLICE`` is
+then out of range. Such records are counted in a sticky error counter and
+dropped, and the port keeps accepting records. At 32 all 128 IDs are in range.
+
+Data flow and pipeline
+----------------------
+
+Suspend ports and crossbar
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each suspend port registers its record at the pins in a two-entry skid buffer,
+and ``suspK_ready`` comes from a flop. The head of each skid buffer (valid,
+target slice and data) is driven on a bus of its own along the north channel.
+Above each slice the channel holds a tap with a copy of the 4x4 round-robin
+arbiter and a 4:1 data mux. Each arbiter copy reads the four port head
+registers and the four slice hold signals directly, with no register in
+between. All copies therefore grant the same ports in the same cycle, and a
+port pops exactly the record that its tap forwards. Registering the requests
+part way along the strip would break this, because an arbiter would still see
+a record in the cycle after it was granted (finding R1 in
+:doc:`design_review`).
+
+The longest bus runs from port 0 to the tap of slice 3, about 520 um. As
+repeated wire at the slow corner that is about 250 ps, which leaves about 890
+ps of the 1,141 ps cycle for the head register, the arbiter, the mux and the
+setup of the slice input register. If a tap needs a pipeline stage after
+layout, the stage goes after the arbiter, on the data and the mux select
+together.
+
+Only the four heads compete in a cycle. The crossbar moves four records per
+cycle when the four heads target four different slices, which is what the
+sustained workload does (port K sends to slice (K + cycle) mod 4). With
+uniformly random slices the crossbar behaves as an input-queued switch with
+head-of-line blocking. Such a switch with four ports saturates at 0.655
+records per port and cycle (M. J. Karol, M. G. Hluchyj and S. P. Morgan,
+"Input Versus Output Queueing on a Space-Division Packet Switch", IEEE
+Transactions on Communications, 1987), which gives 4 x 0.655 = 2.6 records per
+cycle for the block.
+
+A slice raises its hold signal when either of its banks has fewer free records
+than the records that can already be on their way to it, and the arbiters stop
+granting that slice. We call that number of records the hold reserve. A push
+therefore always finds a free record in the bank that the pop leaves alone,
+and the slice input needs no FIFO.
+
+Slice queue manager
+~~~~~~~~~~~~~~~~~~~
+
+Each slice stores 512 records. The four live values of a record sit in a
+256x128 state SRAM, and its tag and link sit in a 256x32 link SRAM. Both are
+split into two banks by the top bit of the record number, which gives each
+slice two state SRAMs and two link SRAMs, all single-port. The slice must
+accept one record and pop one record in each cycle. A push must therefore
+avoid the bank that the pop is reading in that cycle.
+
+We get that by linking each ID's list from its newest record back to the older
+ones. A push then writes only the words of the new record. These are the state
+word, and the link word with the tag and a 9-bit pointer to the ID's previous
+newest record (25 of the 32 bits). The free-record bitmap keeps one free
+record ready in each bank, and the push takes the one in the bank that the pop
+is not reading. With forward links a push would also have to rewrite the old
+tail's link word, whose bank is fixed by where that record happens to be, and
+one push and one pop per cycle could not be held.
+
+The state SRAMs run one cycle behind the link SRAMs, for reads and writes
+alike and in the same bank. The steering rule then holds for both memories,
+and only the two link SRAMs sit in the pop loop.
+
+The per-ID table is kept in flops. For each local ID it holds the head of the
+open list (its newest record), the list's count, and the arrival time of its
+oldest record. No tail pointer is needed. A list that reaches 32 records is
+closed into the full-list FIFO, and the ID starts a new list. The FIFO has 16
+entries, which cannot overflow because 16 full lists already hold all 512
+records.
+
+Wave former
+~~~~~~~~~~~
+
+The wave former picks the next list while the current wave is popping. It
+starts a wave only while the slice holds a launch buffer credit from the top,
+of which there are two per slice. It chooses in this order:
+
+1. A full list from the full-list FIFO, oldest first.
+2. Directly after each full list, an over-age open list, if there is one
+   whose ID has no full list waiting in the FIFO. An open list is over age
+   when its oldest record has waited longer than the programmed age limit.
+3. An over-age open list, oldest first.
+4. The fullest open list, when the free count of the emptier bank falls below
+   the pressure threshold, or whenever hold is up and the walker is idle. The
+   threshold lies above the hold reserve.
+5. All open lists in turn, after a flush is written to the control register.
+
+Rule 2 is there because full lists alone can keep the FIFO busy for as long as
+traffic lasts. A steady stream to one ID closes a list every 32 cycles, and
+while launch keeps pace, an over-age list of another ID would not be taken
+(case C1 of the design review). Taking one over-age list after each full list
+bounds that wait. The ID condition keeps the waves of one ID in order, because
+an ID with a full list waiting launches that list first.
+
+Rule 4 looks at the emptier bank rather than the total. A nearly full slice
+that pops from one bank while pushes fill the other could otherwise raise hold
+on the short bank while the total still looks comfortable, and with no list
+full or over age the slice would stop for good (finding R2). The second
+condition makes a slice held by one short bank always drain.
+
+Taking an open list clears that ID's table entry. A push to the same ID in the
+same cycle starts the new list.
+
+The control register's enable bit resets to 0. While it is 0 the suspend ports
+accept no records, and records that are already queued still leave through the
+age limit, the pressure rule or a flush.
+
+Storage bounds the wave size. Take N active IDs in a slice that fill their
+lists at equal rates, staggered so that they close in turn. When one list
+reaches 32 records, the others hold 16 on average, and the slice needs about
+32 + 16(N - 1) records to close only full lists. That is 512 at N = 31, with
+nothing left for the hold reserve and the wave being popped. We take N up to
+30 (496 records) as the bound. The sustained workload uses 16 active IDs per
+slice (64 in all), which needs about 272 records. With all 128 IDs active, 32
+per slice, the bound asks for 528 records. The pressure rule then launches
+lists of about 30 records, which still take eight beats, and the launch port
+carries about 30 / 8 = 3.75 lanes per cycle.
+
+Pop walker and the link loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pop walker is the tightest loop in the design. Each cycle it reads the
+link word of the current record and frees that record. The link field of the
+read data passes the bank select, the head mux (the next link, or the next
+list's head when the count runs out), the BIST collar and the bank-steering
+mux, and it must reach the address pins of both link SRAMs by the next edge.
+No register can go into this loop. A register takes the same address to the
+state SRAMs one cycle later. The two link SRAMs stand together, facing the
+walker's logic column, to keep the wire short. The loop's budget is worked out
+under `Budgets`_.
+
+Lanes of a wave leave newest first. Waves of one ID leave in the order their
+lists were closed. The order of lanes within a wave is free, because each lane
+carries its tag.
+
+Launch queue and launch port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A popped record (128 bits of values, the 16-bit tag, the local ID, first and
+last flags, and the wave size with the first record) leaves its slice from a
+register and travels west to the launch writer at a fixed latency for each
+slice. The launch queue is twelve two-port 64x64 SRAMs in four lane groups of
+three. An entry of a group is a 192-bit lane state, of which 144 bits are
+used. Each group is 64 entries deep, which is 4 slices times 2 buffers times 8
+beats.
+
+The walker does not stall inside a wave, and a wave's records arrive in
+consecutive cycles. The writer puts the record that arrives from slice ``s``
+in cycle ``t`` into lane group ``(t + s) mod 4``, so no two slices write one
+group in the same cycle, and record ``k`` of a wave lands in beat ``k / 4``
+(rounded down). For example, a record of slice 1 in cycle 10 and a record of
+slice 2 in the same cycle go to groups 3 and 0.
+
+The wave arbiter picks complete buffers round-robin across the slices. It
+reads the descriptor one cycle ahead into a register that holds it for the
+whole wave. Waves then leave back to back, and AHB reads of the table cannot
+change the descriptor mid-wave. The arbiter reads one entry from each group
+per beat, and a full wave takes eight beats. A buffer's credit returns to its
+slice when the last beat has been accepted. The read enable is
+``launch_ready`` or an empty output register, so the port neither loses a beat
+under back-pressure nor waits for ready before its first valid.
+
+Registers
+~~~~~~~~~
+
+The AHB-Lite slave sits in the east strip in the ``hclk`` domain and holds
+only the bus interface. All registers live in the core domain (control, age
+limit, status, counters and the 1 KiB descriptor window). An access crosses by
+a request and acknowledge handshake with held address and data, and both
+halves of the handshake return to idle when either side is reset. An access
+while the core is in reset ends with an ERROR response. The descriptor table
+has no write mask. The low word of a descriptor is therefore staged in a
+register, and the high-word write stores all 64 bits at once. Descriptor
+accesses wait behind the launcher's reads of the single-port table.
+
+TAP and memory BIST
+~~~~~~~~~~~~~~~~~~~
+
+The TAP follows IEEE 1149.1, with a 4-bit instruction register, BYPASS, IDCODE
+and user instructions that select a macro, start a run and read its result.
+There is no boundary-scan register, because the block's pins face other logic
+inside the GPU.
+
+The MBIST controller runs March C- at 850 MHz in the core domain on one macro
+at a time. It accepts a start only while the block is disabled and holds no
+records, because a run on a link SRAM during traffic would overwrite links and
+free records twice. A run leaves the queues' contents undefined, and a core
+reset must follow it. The controller tests the thirteen top SRAMs through
+their collars and the sixteen slice SRAMs through a small engine in each slice
+(the ``mbist_*`` ports).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instance
+     - Macro
+     - Words x bits
+     - Size (um)
+     - Count
+     - Power counted for IR
+   * - slice
+     - ``u_state0``, ``u_state1``
+     - ``fakeram_256x128``
+     - 256 x 128
+     - 16.72 x 84.0
+     - 8
+     - 6 mW
+   * - slice
+     - ``u_link0``, ``u_link1``
+     - ``fakeram7_256x32``
+     - 256 x 32
+     - 8.36 x 42.0
+     - 8
+     - 2 mW
+   * - top
+     - ``u_desc``
+     - ``fakeram7_128x64``
+     - 128 x 64
+     - 16.72 x 21.6
+     - 1
+     - 2 mW
+   * - top
+     - ``u_lq_g0_0`` to ``u_lq_g3_2``
+     - ``fakeregfile_64x64`` (two-port)
+     - 64 x 64
+     - 8.36 x 28.0
+     - 12
+     - 2 mW
+
+That is 29 macros, 3,511 um2 in each slice and 3,170 um2 at the top. Each
+macro sits behind a wrapper that holds its BIST collar, and the kit's views
+are used unchanged. The kit has no usable simulation model for
+``fakeram7_128x64`` and ``fakeregfile_64x64``. It gives an empty stub for the
+former, and its model of the latter has a single address port. The project
+writes models for these two from their Liberty pins. The macros' Liberty is
+typical-only (0.7 V, 25 C). Sign-off applies a 10% derate to macro timing, and
+figures here that depend on it are estimates.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in func, capture and mbist
+     - Period in shift
+     - Drives
+   * - ``clk``
+     - 1.176 ns (850 MHz)
+     - 10 ns
+     - the core, all slice registers, all SRAMs
+   * - ``hclk``
+     - 2.0 ns (500 MHz)
+     - 10 ns, in phase with ``clk``
+     - the AHB-Lite slave
+   * - ``tck``
+     - 20 ns (50 MHz)
+     - 20 ns
+     - the TAP
+
+The three clocks are asynchronous to each other. In shift, ``clk`` and
+``hclk`` come in phase from one source, and ``tck`` stays asynchronous.
+Signals cross between domains only through the synchronizer wrapper (two
+flops), and a value wider than one bit crosses as held data under a
+synchronized request and acknowledge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Synchronization
+     - Acts on
+   * - ``rst_n``
+     - ``clk``
+     - two-flop synchronizer on both edges, no asynchronous clear
+     - all core registers, synchronously, and the gates on ``suspK_ready``
+       and ``launch_valid``
+   * - ``hresetn``
+     - ``hclk``
+     - none, the AHB system releases it in step with ``hclk``
+     - the AHB-Lite slave and its half of the handshake, synchronously
+   * - ``trst_n``
+     - ``tck``
+     - none
+     - the TAP's registers, by asynchronous clear
+
+Each domain has a reset of its own, and a reset of one domain alone leaves the
+others running. ASAP7 has no scan flop with an asynchronous reset, and core
+registers take a synchronous reset from the output of the ``rst_n``
+synchronizer. The same output gates ``suspK_ready`` and ``launch_valid``.
+After ``rst_n`` falls, the first flop of the synchronizer samples it at the
+next ``clk`` edge and the second flop at the edge after. Both handshake
+outputs are low from the second edge on, and at the third edge the core
+registers take their reset. The ports therefore close in the same cycle as the
+logic enters reset, and records accepted before that third edge are discarded
+by the reset. ``clk`` must run while ``rst_n`` is low, and a low pulse shorter
+than two ``clk`` cycles may be missed. Release passes the same two flops. The
+core leaves reset at the third edge after ``rst_n`` rises, and the suspend
+ports stay closed until software sets the enable bit.
+
+We synchronize both edges of ``rst_n`` because an asynchronous assertion would
+drop ``launch_valid`` and ``suspK_ready`` at any point in the cycle and reach
+register inputs untimed. A receiver could then see a partial beat and a
+register could go metastable, all outside what timing sign-off sees (case C2).
+The handshake outputs now change only after a ``clk`` edge.
+
+``hresetn`` is used directly, and the first AHB transfer after reset is taken.
+``trst_n`` clears the TAP's registers asynchronously as IEEE 1149.1 requires,
+and the TAP resets even with ``tck`` stopped. These are plain flops with an
+asynchronous clear, and they stay off the scan chains. What each reset does at
+the ports is given in the interface specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Case analysis
+     - Purpose
+   * - ``func``
+     - ``clk`` 1.176 ns, ``hclk`` 2.0 ns, ``tck`` 20 ns
+     - ``test_mode`` 0, ``scan_en`` 0
+     - normal operation
+   * - ``shift``
+     - ``clk`` 10 ns, ``hclk`` 10 ns in phase, ``tck`` 20 ns
+     - ``test_mode`` 1, ``scan_en`` free (timed at 10 ns)
+     - scan load and unload at 100 MHz
+   * - ``capture``
+     - ``clk`` 1.176 ns, ``hclk`` 2.0 ns, ``tck`` 20 ns
+     - ``test_mode`` 1, ``scan_en`` 0
+     - at-speed launch-on-capture
+   * - ``mbist``
+     - ``clk`` 1.176 ns, ``hclk`` 2.0 ns, ``tck`` 20 ns
+     - ``test_mode`` 0, ``scan_en`` 0, BIST running
+     - March C- at 850 MHz
+
+``scan_en`` is left free in shift so that its fanout of about 14,000 scan
+muxes and clock-gate test pins is timed, with its 4 ns input budget.
+
+Floorplan
+---------
+
+The block fills a strip between the SIMD array to the north and the
+ray-traversal unit to the south, about six times as wide as it is tall. The
+slices stand in a row, with the top's SRAMs at the west end by the launch
+port. The sizes in this section are estimates until the trial synthesis gives
+real cell areas.
+
+Outline
+~~~~~~~
+
+A slice of 24,000 cells at an average of 0.12 um2 per cell after scan and
+repair comes to about 2,900 um2 of cells. Its SRAMs add 2 x (16.72 x 84.0) + 2
+x (8.36 x 42.0) = 3,511 um2. Slice utilization is the area of cells and macros
+over the slice's core area, and at 53% a slice needs (2,900 + 3,511) / 0.53 =
+12,100 um2. It must be at least one state SRAM tall with a 2 um halo above and
+below (88 um), and we take 92 um, which makes it 12,100 / 92 = 132 um wide.
+
+Along the strip that gives a west region of about 120 um, four slices of 132
+um, three channels of 10 um between them and an east strip of 10 um, or 688
+um. Across it, the slices' 92 um, a north channel of 10 um and a south channel
+of 10 um give 112 um. With the core margin the outline is about 700 x 115 um.
+
+The west region holds the 3,170 um2 of top SRAMs and most of the top's cells,
+which come to about 2,000 um2 in all (17,000 cells at the same average). At
+120 x 112 um it is about 40% full. The spare room takes the launch buses that
+arrive from the four slices and the 655 launch pins.
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size
+     - Contents
+   * - west region
+     - about 120 um wide
+     - the 13 top SRAMs, with the launch queue in four lane-group columns
+       facing the launch logic, and the launch writer, wave arbiter, launch
+       output registers, descriptor table and MBIST controller
+   * - slices
+     - four of 132 x 92 um
+     - ``u_slice0`` to ``u_slice3``, one GDS, all unmirrored (R0) to keep the
+       pin edges of each slice
+   * - channels between slices
+     - 10 um at most
+     - pipeline registers and repeaters of the launch buses
+   * - north channel
+     - 10 um at most
+     - suspend skid buffers at their pins, bus repeaters, the four taps
+   * - south channel
+     - 10 um at most, if needed
+     - launch bus repeaters
+   * - east strip
+     - 10 um at most
+     - AHB-Lite slave, TAP, synchronizers, the last scan segments and the
+       flops that drive ``scan_out``
+
+The channels hold cells only, because the top's long buses pass over the
+slices on M6 and M7. The north channel is the busiest. Its roughly 1,220
+skid-buffer flops (four ports, two entries of 153 bits) take about 440 um2 as
+scan flops of 0.36 um2. With the taps and the repeaters it comes to about
+1,100 um2 in its 7,000 um2. A channel between slices registers at most the
+three launch buses of the slices east of it (about 480 flops, 175 um2) in 920
+um2. Both stay well below half full, and 10 um is enough.
+
+The same buses set the M6 demand. Over slice 0 the top carries the four
+suspend buses (about 616 wires, since each must reach all four taps) and the
+launch buses of slices 1 to 3 (about 480 wires), some 1,100 horizontal wires.
+M6 at its 64 nm pitch offers about 1,750 tracks across the 112 um strip, and
+the buses take about 63% of them before the M6 power straps. This is the
+figure to watch in the first global route.
+
+Inside a slice
+~~~~~~~~~~~~~~
+
+Each fakeram has all its pins on one vertical edge, on M4. A logic column can
+therefore face one stack of macros on each side, at most about 88 um tall. The
+two link SRAMs stack (84 um) on one side of the walker's column, and a state
+SRAM stands on its other side. The second state SRAM faces a second column,
+and its address, which is registered, takes the detour. The walker's column
+holds the pop walker, the bank steering and the free-record bitmap. Push pins
+are on the slice's north edge, pop pins on its south or west edge, ``scan_in``
+on its east edge and ``scan_out`` on its west edge.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+The suspend ports enter on the north edge in SIMD order, port 0 westmost,
+spread evenly over the whole edge, with ``clk`` and ``rst_n`` in the middle.
+That is 614 pins over about 700 um. The launch port leaves on the west edge,
+655 pins on about 112 um, or one pin every 0.17 um, which uses about a quarter
+of the M4 tracks at their 48 nm pitch. AHB-Lite, TAP and scan pins (119 in
+all) use the east edge.
+
+Slices route signals on M1 to M5 and keep their supply at M5 or below. The top
+routes signals up to M7. M8 and M9 carry only power.
+
+Power grid
+----------
+
+Each slice has M1 and M2 followpin rails and M5 straps, and its supply pins
+are the M5 straps. The top adds M6 and M7 straps, which land on the slices' M5
+pins where they cross a slice, and an M8 and M9 mesh. Bumps sit at a 50 um
+pitch over the whole outline, with VDD and VSS alternating, which is about 14
+columns of two bumps over 700 x 115 um. The sign-off sources are the M9 straps
+under each bump.
+
+The limit is 3% static drop per rail at 1.25 times the heavier of full-rate
+traffic and scan shift. Drop scales with current, and at the measured workload
+power the limit is 3% / 1.25 = 2.4%, or 15 mV of the 0.63 V supply. The drops
+of the two levels add, and we share the 2.4% out as 2.0% (12.6 mV) for the
+top, from the bumps to the slice pins, and 0.4% (2.5 mV) for each slice, from
+its pins to its cells. Macros count at 6 mW for each 256x128 and 2 mW for each
+other SRAM, which is 16 mW per slice and 26 mW at the top. Sign-off adds these
+figures to the internal power in the fakeram Liberty, which errs on the safe
+side. Scan-shift power is compared with functional power, and if shift is
+heavier the IR check is repeated with the shift activity.
+
+Clock tree and scan
+-------------------
+
+The core clock enters at the middle of the north edge and runs a trunk along
+the strip to the four slice clock pins and the top's leaf trees. The top's
+leaves aim at the slices' insertion delay, taken from their timing views, so
+that registers on either side of a slice pin see little skew. SRAM clock pins
+join the register tree rather than a separate macro tree. Flat timing of the
+top with all four slices is checked by a script of the project. ``hclk`` and
+``tck`` drive small trees in the east strip.
+
+There are eight scan chains. Chain ``k`` starts at ``scan_in[k]`` on the east
+edge, passes through slices 3, 2, 1 and 0 (one segment each), then through the
+west region and the north channel, and returns to a last segment in the east
+strip that ends at ``scan_out[k]``. Each slice is cut into eight equal
+segments, stitched in placement order. A lockup latch ends each segment where
+the chain enters another partition or changes clock domain, which gives half a
+shift cycle of hold margin at the crossings between the four slice clock
+trees. The last element before ``scan_out[k]`` is a flip-flop next to the pin,
+not a latch, so that the port meets its 40% budget in all modes. The TAP's
+registers are not on the chains, because the TAP must keep working while the
+chains shift. Registers wider than 32 bits that load on a valid signal are
+clock-gated through a wrapper around the kit's ICG cell, with its test enable
+tied to ``scan_en``.
+
+The chains must match within 1%. A slice has about 2,600 flops by our estimate
+(the per-ID table about 860, the free-record bitmap 512, the full-list FIFO
+224, the input and pop registers about 310, and the walker, former, BIST
+engine and configuration about 700). The top has about 3,600 (skid buffers
+1,220, launch bus registers 950, launch output and descriptor registers 720,
+registers, handshake and MBIST 700). That is about 14,000 scan flops, or 1,750
+per chain, and 1% of that is about 17 flops. A chain takes four slice segments
+of about 325 flops and about 450 flops of the top. The slices are identical,
+which gives segment ``k`` the same length in all four, and the segments of one
+slice differ by one flop at most. The top's flops are then dealt out so that
+the eight totals match to within a few flops.
+
+Budgets
+-------
+
+Link loop
+~~~~~~~~~
+
+The cycle is 1,176 ps, less 35 ps of setup uncertainty, which leaves 1,141 ps.
+The link SRAM's clock-to-output time is 218 ps and its address setup 50 ps in
+the kit's typical-only Liberty. With the 10% macro derate these become 240 ps
+and 55 ps. That leaves 1,141 - 240 - 55 = 846 ps for the four mux levels, the
+fanout to both link SRAMs and the state address register, and the wire, or
+about 805 ps before the 5% derate on cells and nets. Both figures are
+estimates because they rest on the typical-only model.
+
+Suspend to count
+~~~~~~~~~~~~~~~~
+
+The requirement is five cycles from the north pins to the record's count in
+its slice, absent contention. The design spends three:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 1
+     - pins into the port's skid buffer
+   * - 2
+     - port head register through the tap mux into the slice input register
+   * - 3
+     - count update in the per-ID table
+
+That leaves two cycles in hand, one of which a tap pipeline stage may use.
+
+At a glance
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - core clock
+     - 1,176 ps, less 35 ps setup uncertainty (10 ps hold), 5% derate on
+       cells and nets, 10% on macros, at SS 0.63 V 100 C, hold also at FF
+   * - link loop
+     - 846 ps for logic and wire after the SRAM's 240 ps and 55 ps (estimate)
+   * - crossbar bus
+     - about 250 ps of wire for 520 um, in one cycle with the arbiter and mux
+   * - suspend to count
+     - 3 cycles of 5
+   * - ports
+     - suspend 530 ps and launch 470 ps (both directions of each handshake),
+       AHB-Lite 1,000 ps against ``hclk``, TAP and scan 40% of their clock's
+       period, inputs driven by ``BUFx4_ASAP7_75t_R``, ports loaded with
+       5 fF
+   * - cells
+     - slice 24,000, top 17,000, total about 113,000
+   * - SLVT
+     - at most 32% of cells at each level and in total
+   * - slice utilization
+     - 53%, with channels at most 10 um wide
+   * - IR drop
+     - top 2.0%, slice 0.4%, at workload power
+   * - scan chains
+     - eight, within 1% (about 17 flops) of each other
+   * - throughput
+     - 4 records per cycle in, 4 lanes per cycle out, 8 beats per full wave,
+       with 64 active IDs spread evenly over the slices
+
+The sign-off limits set ``cells`` at twice each level's estimate (48,000 and
+34,000), because synthesis settings alone move the count by half, and the
+synthesized netlist may reach 1.5 times that figure. The planned sizes stay
+24,000 and 17,000, and the runs table reports counts against them.
+
+Verification
+------------
+
+The specification and a reference model come before the RTL. The self-checking
+top-level testbench is written from them by an author other than the RTL's,
+and its scoreboard follows each record from suspend port to launch lane. Its
+runs are named by the ``test`` argument of the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Traffic and checks
+   * - ``test=workload``
+     - 64 active IDs spread evenly, launch never stalled, reports the
+       throughput figures and gives the activity for power
+   * - ``test=all_ids``
+     - all 128 IDs active, evenly spread and then with random slices, reports
+       wave size and throughput (not bound)
+   * - ``test=skew``
+     - records aimed at few IDs and one slice, order within each ID
+   * - ``test=backpressure``
+     - random ``launch_ready``, and a receiver that raises ready only after
+       valid
+   * - ``test=age_flush``
+     - lists closed by the age limit and by flush, including an over-age list
+       of one ID under a steady stream of full lists of another
+   * - ``test=storage_full``
+     - a slice kept near full with a long age limit, which must keep draining
+   * - ``test=descriptors``
+     - word-by-word descriptor writes and reads during launch traffic and
+       ``launch_ready`` stalls
+   * - ``test=mbist``
+     - March C- on all 29 macros through the TAP, and a start during traffic,
+       which must be refused
+   * - ``test=reset_core``, ``test=reset_ahb``, ``test=reset_tap``
+     - each reset alone in mid-traffic, a read-back of every control
+       register, an access in the first cycle after the reset ends, and a
+       TRST pulse with ``tck`` stopped
+   * - ``test=reset_random``
+     - ``rst_n`` at random phases under full traffic, with no transfer after
+       the ports close and the handshake outputs changing only after ``clk``
+       edges
+
+The workload prints ``FIGURE suspend_records_per_cycle``,
+``FIGURE launch_lanes_per_cycle`` and ``FIGURE beats_per_full_wave`` over a
+steady-state window, and sign-off holds them to the limits' goals.
+
+The installed ``signoff`` command is configured for ``csched_slice`` and for
+``csched``. The slice is signed off first, then the top with the slice as a
+hardened block. Checks written for the project cover what the command does not
+measure. ``make check-floorplan`` holds the placed design and the flow
+settings to the utilization, keep-outs, pin sides, macro orientation and
+routing layers, and ``make check-latency`` measures the suspend-to-count
+latency. Further scripts simulate scan shift through all eight chains and
+MBIST through the TAP on the final netlists, run a short four-state simulation
+in which no control output is unknown after reset, time the hierarchy flat,
+and check chain balance, the SLVT share and scan-shift power against
+functional power.
