@@ -7,6 +7,7 @@ module fakeregfile_64x64 (
     input  wire [5:0]  waddr_in,
     input  wire        wen_in,
     input  wire [63:0] wdata_in,
+    input  wire [63:0] wmask_in,
     input  wire        wclk
 );
 
@@ -15,7 +16,7 @@ module fakeregfile_64x64 (
     // write port
     always @(posedge wclk) begin
         if (wen_in)
-            mem[waddr_in] <= wdata_in;
+            mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
     end
 
     // read port; data is undefined after a cycle without a read

@@ -27,6 +27,7 @@ module csched_sram_lq (
         .wen_in    (macro_we),
         .waddr_in  (macro_waddr),
         .wdata_in  (macro_wdata),
+        .wmask_in  ({64{1'b1}}),
         .ren_in    (macro_re),
         .raddr_in  (macro_raddr),
         .rdata_out (rdata)
