@@ -1,0 +1,140 @@
+# csched implementation flow
+
+PROJECT_DIR := $(CURDIR)
+FLOW_DIR := $(PROJECT_DIR)/flow
+BUILD := $(PROJECT_DIR)/build/flow
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+THREADS := 8
+SHELL := /bin/bash
+
+export PROJECT_DIR FLOW_DIR FLOW_HOME
+
+# Libraries and cells
+VTS := RVT LVT
+SLOW_LIBS := $(foreach vt,$(VTS),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+# DFFHQx4 has no scan twin, and SDF and ICG cells are placed by the scan
+# swap and the RTL only.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+include tools/tools.mk
+
+# RTL files of a module and the modules below it, one module per file.
+# A second word stops the descent at that module.
+rtl_of = $(shell todo="$(1)"; seen=""; \
+	while [ -n "$$todo" ]; do set -- $$todo; module=$$1; shift; todo="$$*"; \
+	[[ " $$seen " == *" $$module "* ]] && continue; seen="$$seen $$module"; \
+	[ "$$module" = "$(2)" ] && continue; \
+	todo="$$todo $$(grep -ohE '^\s*csched_\w+\s+(#|u_)' rtl/$$module.v | awk '{print $$1}')"; done; \
+	for module in $$seen; do echo rtl/$$module.v; done)
+
+# A stamp that changes only when the content of its inputs does, so that a
+# stage is redone for a change of content and never for a date alone.
+# $(1) stamp, $(2) files, $(3) settings
+define content_stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ echo '$(3)'; sha256sum $(2); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "changed: $$@"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Stages of the layout flow; placement ends with its own timing repair
+FLOORPLAN_STEPS := do-1_synth do-floorplan
+PLACE_STEPS := do-place do-3_6_place_repair_timing
+
+COMMON_FLOOR := flow/common/parasitics.tcl flow/common/pins.tcl flow/common/scan_swap.tcl flow/common/scan.tcl
+COMMON_PLACE := flow/common/parasitics.tcl flow/common/scan.tcl flow/common/dont_use.tcl
+REPORT_SCRIPTS := flow/common/report_place.tcl flow/common/picture.tcl
+
+# One level: $(1) design, $(2) RTL, $(3) macro libs, $(4) black boxes,
+# $(5) resets, $(6) floorplan scripts, $(7) extra synthesis inputs,
+# $(8) LEFs for the picture, $(9) placement scripts, $(10) modules that keep
+# their borders in synthesis
+define level
+$(1)_DIR := $(BUILD)/$(1)
+$(1)_WORK := $(BUILD)/$(1)/orfs
+$(1)_RESULTS := $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
+
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/synth.inputs,$(2) constraints/$(1).sdc tools/synth.tcl tools/tools.mk $(7),$(SLOW_LIBS) $(3) $(DONT_USE) $(4) $(5) $(10)))
+
+$(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth.inputs
+	$$(call run_synth,$(1),$(BUILD)/$(1)/synth,$(addprefix $(PROJECT_DIR)/,$(2)),$(PROJECT_DIR)/constraints/$(1).sdc,$(3),$(4),$(5),$(10))
+	cp $(BUILD)/$(1)/synth/cells.txt $(BUILD)/$(1)/cells.txt
+
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/floorplan.inputs,$(BUILD)/$(1)/synth/synth.v constraints/$(1).sdc flow/$(1)/config.mk $(6) $(COMMON_FLOOR) tools/tools.mk,$(FLOORPLAN_STEPS)))
+
+$(BUILD)/$(1)/floorplan.def: $(BUILD)/$(1)/floorplan.inputs
+	mkdir -p $$($(1)_RESULTS)
+	cp $(BUILD)/$(1)/synth/synth.v $$($(1)_RESULTS)/1_2_yosys.v
+	cp constraints/$(1).sdc $$($(1)_RESULTS)/1_2_yosys.sdc
+	$$(call run_layout,$(FLOW_DIR)/$(1)/config.mk,$$($(1)_WORK),$(FLOORPLAN_STEPS))
+	DB=$$($(1)_RESULTS)/2_floorplan.odb DEF=$$@ $$(call run_layout_script,$(FLOW_DIR)/common/write_def.tcl,$(BUILD)/$(1)/floorplan_def.log)
+
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/place.inputs,$(BUILD)/$(1)/floorplan.def constraints/$(1).sdc flow/$(1)/config.mk $(9) $(COMMON_PLACE) tools/tools.mk,$(PLACE_STEPS)))
+
+$(BUILD)/$(1)/place.def: $(BUILD)/$(1)/place.inputs
+	$$(call run_layout,$(FLOW_DIR)/$(1)/config.mk,$$($(1)_WORK),$(PLACE_STEPS))
+	DB=$$($(1)_RESULTS)/3_6_place_repair_timing.odb DEF=$$@ $$(call run_layout_script,$(FLOW_DIR)/common/write_def.tcl,$(BUILD)/$(1)/place_def.log)
+
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/report.inputs,$(BUILD)/$(1)/place.def constraints/$(1).sdc $(REPORT_SCRIPTS),report))
+
+$(BUILD)/$(1)/place_timing.rpt: $(BUILD)/$(1)/report.inputs
+	LIBS="$(SLOW_LIBS) $(3)" DB=$$($(1)_RESULTS)/3_6_place_repair_timing.odb SDC=$(PROJECT_DIR)/constraints/$(1).sdc \
+	REPORT=$$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	$$(call run_layout_script,$(FLOW_DIR)/common/report_place.tcl,$(BUILD)/$(1)/report_place.log)
+	DEF=$(BUILD)/$(1)/place.def IMAGE=$(BUILD)/$(1)/place.png LEFS="$(CELL_LEFS) $(8)" \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(FLOW_DIR)/common/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
+endef
+
+SLICE_RTL = $(call rtl_of,csched_slice)
+SLICE_MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x32.lib
+SLICE_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+SLICE_FLOOR := $(addprefix flow/csched_slice/,outline.tcl columns.tcl grid.tcl pins.tcl macros.tcl pdn.tcl)
+
+SLICE_ABSTRACT := $(BUILD)/csched_slice/abstract
+TOP_RTL = $(if $(wildcard rtl/csched.v),$(call rtl_of,csched,csched_slice),rtl/csched.v)
+TOP_MACRO_LIBS := $(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
+TOP_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+TOP_FLOOR := $(addprefix flow/csched/,outline.tcl strip.tcl pins.tcl macros.tcl regions.tcl pdn.tcl) $(SLICE_ABSTRACT)/csched_slice.lef $(SLICE_ABSTRACT)/csched_slice_slow.lib
+
+$(eval $(call level,csched_slice,$(SLICE_RTL),$(SLICE_MACRO_LIBS),,rst_n,$(SLICE_FLOOR),,$(SLICE_MACRO_LEFS),flow/csched_slice/scan_chains.tcl))
+$(eval $(call level,csched,$(TOP_RTL),$(TOP_MACRO_LIBS) $(SLICE_ABSTRACT)/csched_slice_slow.lib,csched_slice,rst_n hresetn trst_n,$(TOP_FLOOR),$(SLICE_ABSTRACT)/csched_slice_slow.lib,$(TOP_MACRO_LEFS) $(SLICE_ABSTRACT)/csched_slice.lef,flow/csched/scan_chains.tcl,csched_xbar_tap))
+
+# Slice views for the top, from the placed slice
+$(eval $(call content_stamp,$(BUILD)/csched_slice/abstract.inputs,$(BUILD)/csched_slice/place.def constraints/csched_slice.sdc flow/common/abstract.tcl,$(SLOW_LIBS) $(FAST_LIBS)))
+
+$(SLICE_ABSTRACT)/csched_slice_slow.lib $(SLICE_ABSTRACT)/csched_slice_fast.lib $(SLICE_ABSTRACT)/csched_slice.lef &: $(BUILD)/csched_slice/abstract.inputs
+	mkdir -p $(SLICE_ABSTRACT)
+	LIBS="$(SLOW_LIBS) $(SLICE_MACRO_LIBS)" DB=$(csched_slice_RESULTS)/3_6_place_repair_timing.odb SDC=$(PROJECT_DIR)/constraints/csched_slice.sdc \
+	VIEW=$(SLICE_ABSTRACT)/csched_slice_slow.lib LEF=$(SLICE_ABSTRACT)/csched_slice.lef PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(call run_layout_script,$(FLOW_DIR)/common/abstract.tcl,$(SLICE_ABSTRACT)/slow.log)
+	LIBS="$(FAST_LIBS) $(SLICE_MACRO_LIBS)" DB=$(csched_slice_RESULTS)/3_6_place_repair_timing.odb SDC=$(PROJECT_DIR)/constraints/csched_slice.sdc \
+	VIEW=$(SLICE_ABSTRACT)/csched_slice_fast.lib PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(call run_layout_script,$(FLOW_DIR)/common/abstract.tcl,$(SLICE_ABSTRACT)/fast.log)
+
+.PHONY: synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top check-floorplan
+synth-slice: $(BUILD)/csched_slice/synth/synth.v
+floorplan-slice: $(BUILD)/csched_slice/floorplan.def
+abstract-slice: $(SLICE_ABSTRACT)/csched_slice.lef
+floorplan-top: $(BUILD)/csched/floorplan.def
+place-slice: $(BUILD)/csched_slice/place.def $(BUILD)/csched_slice/place_timing.rpt
+synth-top: $(BUILD)/csched/synth/synth.v
+place-top: $(BUILD)/csched/place.def $(BUILD)/csched/place_timing.rpt
+
+check-floorplan: $(BUILD)/csched_slice/place.def $(BUILD)/csched/place.def
+	for level in csched_slice csched; do \
+	LEVEL=$$level DB=$(BUILD)/$$level/orfs/results/asap7/$$level/base/3_6_place_repair_timing.odb \
+	CONFIG=$(FLOW_DIR)/$$level/config.mk \
+	$(call run_layout_script,$(PROJECT_DIR)/scripts/check_floorplan.tcl,$(BUILD)/$$level/check_floorplan.log); \
+	status=$$?; grep -E "^(PASS|FAIL|ERROR)|misses" $(BUILD)/$$level/check_floorplan.log; \
+	[ $$status -eq 0 ] || exit $$status; done

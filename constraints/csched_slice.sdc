@@ -1,0 +1,128 @@
+# csched_slice constraints (ps, fF)
+
+# Sign-off sets SIGNOFF_MODE for each mode. The flow leaves it unset, which
+# times func periods with scan_en and test_mode free, so shift paths get
+# their hold repair too.
+set mode func
+set mode_given 0
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+    set mode_given 1
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+    set mode_given 1
+}
+if {$mode ni {func shift capture mbist}} {
+    error "csched_slice.sdc: unknown mode $mode"
+}
+
+# clk
+if {$mode eq "shift"} {
+    set clk_period 10000
+} else {
+    set clk_period 1176
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM models are typical only, so their delays get 10% either way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+
+# Test modes
+if {$mode_given} {
+    switch $mode {
+        func -
+        mbist {
+            # Mission and BIST modes run outside test.
+            set_case_analysis 0 [get_ports test_mode]
+            # No shift in mission and BIST modes.
+            set_case_analysis 0 [get_ports scan_en]
+        }
+        capture {
+            # Capture is a test mode.
+            set_case_analysis 1 [get_ports test_mode]
+            # Capture pulses with shift off.
+            set_case_analysis 0 [get_ports scan_en]
+        }
+        shift {
+            # Shift is a test mode. scan_en stays free so that its tree is
+            # timed at 10 ns.
+            set_case_analysis 1 [get_ports test_mode]
+        }
+    }
+}
+
+# Drivers and loads
+# Views for the top are written with CSCHED_ABSTRACT set, because a driver on
+# clk would be counted into every arc of the timing model.
+if {![info exists ::env(CSCHED_ABSTRACT)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Port budgets against the mean clock arrival, as time spent outside the
+# slice. They follow from the top floorplan (strip about 570 x 110 um, slices
+# 113 um wide, channels under 10 um).
+
+# Records come straight from the tap's arbiter and 4:1 mux, which read
+# port heads up to about 450 um away (some 250 ps of repeated wire) and the
+# hold bits of all slices, after 60 ps of clock to output and 200 ps of logic.
+set_input_delay {*}$outside -max 750 [get_ports {push_*}]
+set_input_delay {*}$outside -min 0 [get_ports {push_*}]
+
+# hold feeds the arbiter copies of all four taps, and the grant steers a
+# record into a slice in the same cycle, so hold leaves from a register at
+# the pin.
+set_output_delay {*}$outside -max 950 [get_ports hold]
+set_output_delay {*}$outside -min 0 [get_ports hold]
+
+# Pops and credits go to the pipeline registers in the next channel west.
+set_output_delay {*}$outside -max 700 [get_ports {pop_*}]
+set_output_delay {*}$outside -min 0 [get_ports {pop_*}]
+set_input_delay {*}$outside -max 600 [get_ports credit]
+set_input_delay {*}$outside -min 0 [get_ports credit]
+
+# Control, status and BIST come straight from the top's registers or go
+# straight into them. Such a wire crosses at most the strip's 570 um, about
+# 300 ps when repeated, after 60 ps of clock to output.
+set control_inputs [get_ports {cfg_* mbist_*} -filter "direction == input"]
+set_input_delay {*}$outside -max 450 $control_inputs
+set_input_delay {*}$outside -min 0 $control_inputs
+set control_outputs [get_ports {stat_* mbist_*} -filter "direction == output"]
+set_output_delay {*}$outside -max 450 $control_outputs
+set_output_delay {*}$outside -min 0 $control_outputs
+
+# The synchronized reset also crosses half the strip, and its tree in the
+# top reaches every register there as well.
+set_input_delay {*}$outside -max 600 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# Scan and test control, 40% of the period as at the top
+set test_budget [expr {0.4 * $clk_period}]
+set_input_delay {*}$outside -max $test_budget [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
+if {!$mode_given} {
+    # scan_en only switches in shift, where it has the 10 ns period less its
+    # 4 ns budget. The flow times it so instead of at the core period.
+    set_max_delay [expr {10000 - 35 - 4000 + $test_budget}] -from [get_ports scan_en]
+}
+
+# Each chain ends in a lockup latch that opens at the falling edge, and the
+# next partition takes the bit after a 10 um channel. Scan out therefore
+# gets a quarter of the period outside, and scan in arrives at 65% of it
+# (half a period, the latch and the channel).
+set_input_delay {*}$outside -max [expr {0.65 * $clk_period}] [get_ports {scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in*}]
+set_output_delay {*}$outside -max [expr {0.25 * $clk_period}] [get_ports {scan_out*}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]

@@ -1,0 +1,19 @@
+# Timing view and LEF of a placed block, one corner per session
+foreach lib $::env(LIBS) {
+    read_liberty $lib
+}
+read_db $::env(DB)
+
+# No driving cells in the view's constraints: a driver on the clock port
+# would be counted into every arc.
+set ::env(CSCHED_ABSTRACT) 1
+read_sdc $::env(SDC)
+source $::env(FLOW_DIR)/common/parasitics.tcl
+estimate_parasitics -placement
+
+# The timing model carries the tree's insertion delay, not a source latency.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name [file rootname [file tail $::env(VIEW)]] $::env(VIEW)
+if {[info exists ::env(LEF)]} {
+    write_abstract_lef -bloat_occupied_layers $::env(LEF)
+}

@@ -1,0 +1,78 @@
+# Top power grid: M1 and M2 rails with M5 straps where the top has cells,
+# M6 and M7 straps landing on the slices' M5 pins, and an M8 and M9 mesh
+# under the bumps
+
+source $::env(FLOW_DIR)/csched/strip.tcl
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+set core_left [expr {double([$core xMin]) / $dbu}]
+
+# Bumps at 50 um over the whole outline, centred, VDD and VSS alternating.
+# Each bump column has a VDD and a VSS strap on M9, 2.4 um either side of
+# the bump centre, so every bump lands on a strap of its own net.
+set bump_pitch 50.0
+set columns [expr {int(floor($die_width / $bump_pitch))}]
+set rows [expr {max(1, int(floor($die_height / $bump_pitch)))}]
+set first_x [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
+set first_y [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
+set m9_width 1.6
+set m9_spacing 3.2
+set m9_offset [expr {$first_x - 2.4 - $core_left}]
+
+# Cell rows and the straps above them
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.08
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.16
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 3.24
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing \
+    -pitch $bump_pitch -offset $m9_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Slices: their supply pins are M5 straps, which the M6 straps cross
+define_pdn_grid -macro -cells csched_slice -name slices -voltage_domains CORE
+add_pdn_connect -grid slices -layers {M5 M6}
+
+# SRAMs: M4 supply bars, crossed by M5 straps of their own
+define_pdn_grid -macro -cells {fakeram7_128x64 fakeregfile_64x64} -name srams \
+    -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+
+# Sign-off feed points: three points on the strap under each 16 um bump
+set sources [dict create VDD {} VSS {}]
+for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+        set x [expr {$first_x + $column * $bump_pitch}]
+        set y [expr {$first_y + $row * $bump_pitch}]
+        set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+        set strap_x [expr {$net eq "VDD" ? $x - 2.4 : $x + 2.4}]
+        foreach dy {-6.0 0.0 6.0} {
+            dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $dy}]]
+        }
+    }
+}
+file mkdir $::env(OBJECTS_DIR)
+set out [open $::env(OBJECTS_DIR)/power_sources.toml w]
+puts $out "# Bumps at 50 um, three feed points on the M9 strap under each"
+foreach net {VDD VSS} {
+    puts $out "sources.$net = \[[join [dict get $sources $net] {, }]\]"
+}
+close $out

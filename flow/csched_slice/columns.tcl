@@ -1,0 +1,53 @@
+# Slice columns, west to east: state SRAM, walker column, link SRAM stack,
+# second column, state SRAM. Every SRAM has its pins on one vertical edge,
+# which faces the column next to it.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+
+# SRAMs by master
+set state_srams {}
+set link_srams {}
+foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+        fakeram_256x128 { lappend state_srams $inst }
+        fakeram7_256x32 { lappend link_srams $inst }
+    }
+}
+set state_srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $state_srams]
+set link_srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $link_srams]
+if {[llength $state_srams] != 2 || [llength $link_srams] != 2} {
+    error "columns.tcl: expected 2 state and 2 link SRAMs, found [llength $state_srams] and [llength $link_srams]"
+}
+set state_width [expr {double([[[lindex $state_srams 0] getMaster] getWidth]) / $dbu}]
+set state_height [expr {double([[[lindex $state_srams 0] getMaster] getHeight]) / $dbu}]
+set link_width [expr {double([[[lindex $link_srams 0] getMaster] getWidth]) / $dbu}]
+set link_height [expr {double([[[lindex $link_srams 0] getMaster] getHeight]) / $dbu}]
+
+# Keep-out around every SRAM. The rows stop this far from it, which leaves
+# the M4 pins room for hold buffers right beside them.
+set keepout 1.08
+
+# The walker column takes 55% of the logic width, because it holds the pop
+# walker, the bank steering and the free-record bitmap.
+set logic_width [expr {$core_right - $core_left - 2 * $state_width - $link_width - 6 * $keepout}]
+set walker_width [expr {0.55 * $logic_width}]
+set site 0.054
+set walker_width [expr {round($walker_width / $site) * $site}]
+
+set west_state_x [expr {$core_left + $keepout}]
+set walker_left [expr {$west_state_x + $state_width + $keepout}]
+set walker_right [expr {$walker_left + $walker_width}]
+set link_x [expr {$walker_right + $keepout}]
+set second_left [expr {$link_x + $link_width + $keepout}]
+set east_state_x [expr {$core_right - $keepout - $state_width}]
+set second_right [expr {$east_state_x - $keepout}]
+
+# SRAMs centred in the rows, on the row grid
+set row 0.27
+set sram_y [expr {$core_bottom + round(($core_top - $core_bottom - $state_height) / 2 / $row) * $row}]

@@ -1,0 +1,17 @@
+# SRAM placement in the slice
+
+source $::env(FLOW_DIR)/csched_slice/columns.tcl
+
+# West state SRAM is mirrored so that its pins face the walker column.
+lassign $state_srams west_state east_state
+place_macro -macro_name [$west_state getName] -location [list $west_state_x $sram_y] -orientation MY
+place_macro -macro_name [$east_state getName] -location [list $east_state_x $sram_y] -orientation R0
+
+# Link SRAMs stacked, pins west towards the walker column
+lassign $link_srams upper_link lower_link
+place_macro -macro_name [$lower_link getName] -location [list $link_x $sram_y] -orientation R0
+place_macro -macro_name [$upper_link getName] -location [list $link_x [expr {$sram_y + $link_height}]] -orientation R0
+
+foreach inst [concat $state_srams $link_srams] {
+    $inst setPlacementStatus FIRM
+}
