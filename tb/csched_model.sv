@@ -1,21 +1,13 @@
 `timescale 1ns/1ps
 
-// Reference model of csched at its ports and registers.
-//
-// The model holds every record that the block has accepted and not yet
-// launched, and judges each launched lane and wave against them. It also keeps
-// the register state and a per-cycle history of the counters, so that a
-// register read that overlaps traffic can be judged against the values the
-// counters took while the read was in flight.
+// Reference model of csched at its ports and registers
 
 package csched_model_pkg;
 
-  localparam int SLICES = 4;
   localparam int PORTS = 4;
   localparam int IDS = 128;
   localparam int WAVE_LANES = 32;
   localparam int WAVE_BEATS = 8;
-  localparam int MACROS = 29;
 
   // register map
   localparam bit [11:0] REG_INFO = 12'h000;

@@ -1,0 +1,2181 @@
+// Self-checking testbench of csched, one run per +test=NAME
+
+`timescale 1ns/1ps
+
+module csched_tb;
+
+  import csched_model_pkg::*;
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic tck = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+  logic trst_n = 1'b0;
+
+  // suspend ports
+  logic [3:0] susp_valid = 4'b0;
+  logic [150:0] susp_data [4] = '{default: '0};
+  wire [3:0] susp_ready;
+
+  // launch port
+  logic launch_ready = 1'b0;
+  wire launch_valid;
+  wire launch_first;
+  wire launch_last;
+  wire [6:0] launch_id;
+  wire [63:0] launch_desc;
+  wire [3:0] launch_lane_valid;
+  wire [575:0] launch_lanes;
+
+  // AHB-Lite
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = 12'h0;
+  logic [1:0] ahb_htrans = 2'b00;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [2:0] ahb_hburst = 3'd0;
+  logic [3:0] ahb_hprot = 4'd0;
+  logic ahb_hmastlock = 1'b0;
+  logic [31:0] ahb_hwdata = 32'h0;
+  wire ahb_hready;
+  wire ahb_hreadyout;
+  wire ahb_hresp;
+  wire [31:0] ahb_hrdata;
+
+  // TAP and scan
+  logic tap_tdi = 1'b0;
+  logic tap_tms = 1'b1;
+  wire tap_tdo;
+  logic [7:0] scan_in = 8'h0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  wire [7:0] scan_out;
+
+  csched dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .susp0_valid(susp_valid[0]),
+    .susp0_ready(susp_ready[0]),
+    .susp0_data(susp_data[0]),
+    .susp1_valid(susp_valid[1]),
+    .susp1_ready(susp_ready[1]),
+    .susp1_data(susp_data[1]),
+    .susp2_valid(susp_valid[2]),
+    .susp2_ready(susp_ready[2]),
+    .susp2_data(susp_data[2]),
+    .susp3_valid(susp_valid[3]),
+    .susp3_ready(susp_ready[3]),
+    .susp3_data(susp_data[3]),
+    .launch_valid(launch_valid),
+    .launch_ready(launch_ready),
+    .launch_first(launch_first),
+    .launch_last(launch_last),
+    .launch_id(launch_id),
+    .launch_desc(launch_desc),
+    .launch_lane_valid(launch_lane_valid),
+    .launch_lanes(launch_lanes),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hburst(ahb_hburst),
+    .ahb_hprot(ahb_hprot),
+    .ahb_hmastlock(ahb_hmastlock),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata),
+    .tck(tck),
+    .trst_n(trst_n),
+    .tap_tdi(tap_tdi),
+    .tap_tms(tap_tms),
+    .tap_tdo(tap_tdo),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .scan_en(scan_en),
+    .test_mode(test_mode)
+  );
+
+  csched_model model = new();
+
+  string test_name = "workload";
+  real clk_period_ns = 1.176;
+  real hclk_period_ns = 2.0;
+  real tck_period_ns = 20.0;
+  bit tck_running = 1'b1;
+
+  // errors and the end of a run
+
+  longint cycle = 0;
+  int error_count = 0;
+  bit finished = 0;
+
+  function automatic void finish_bench();
+    if (finished)
+      return;
+    finished = 1;
+    $display("[%0.3f ns] run %s: %0d records accepted, %0d dropped out of range, %0d lanes in %0d waves, %0d discarded by core reset, %0d clk cycles",
+             $realtime, test_name, model.total_accepted, model.total_dropped, model.total_lanes,
+             model.total_waves, model.total_discarded, cycle);
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  function automatic void fail(string message);
+    if (finished)
+      return;
+    error_count++;
+    $display("[%0.3f ns] ERROR %s", $realtime, message);
+    if (error_count >= 10)
+      finish_bench();
+  endfunction
+
+  function automatic void model_errors();
+    while (model.errors.size() != 0)
+      fail(model.errors.pop_front());
+  endfunction
+
+  // clocks
+
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period))
+      clk_period_ns = period;
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #0.31;
+    forever #(hclk_period_ns / 2.0) hclk = ~hclk;
+  end
+
+  // tck stops low when tck_running falls
+  initial begin
+    #3.7;
+    forever begin
+      #(tck_period_ns / 2.0);
+      if (tck_running || tck)
+        tck = ~tck;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // core clock domain: reset tracking, port monitors and drivers
+  // ------------------------------------------------------------------
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_NEVER = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_AFTER_VALID = 3;
+
+  realtime edge_time = 0.0;
+  realtime previous_edge_time = 0.0;
+  int low_edges = 0;
+  int high_edges = 0;
+  bit checks_on = 0;
+  bit core_in_reset = 1'b1;
+  realtime reset_fall_time = 0.0;
+
+  // reset windows in which an ERROR response is allowed
+  realtime error_window_from[$];
+  realtime error_window_to[$];
+
+  realtime reset_effect_time = 0.0;
+  realtime core_leave_time = 0.0;
+
+  // suspend drivers
+  logic [150:0] port_queue [4][$];
+  int idle_percent [4] = '{0, 0, 0, 0};
+
+  // launch receiver
+  int ready_mode = READY_ALWAYS;
+  int ready_percent = 100;
+
+  // port opening, judged against CTRL.enable and MBIST
+  bit enable_allowed = 0;
+  longint close_at_cycle = -1;
+  bit mbist_closed = 0;
+  int mbist_expect = 0;
+
+  // launch monitor
+  bit beat_pending = 0;
+  logic [1+1+7+64+4+576-1:0] pending_beat = '0;
+  bit wave_open = 0;
+  int wave_beats = 0;
+  int wave_lane_count = 0;
+  int wave_launch_id = 0;
+  logic [63:0] wave_desc = '0;
+  longint wave_present_cycle = 0;
+  realtime wave_present_time = 0.0;
+  realtime next_present_time = 0.0;
+  longint next_present_cycle = 0;
+  int busy_prefix[$];
+  bit age_checks = 1'b1;
+  longint slice_wave_cycle [4][$];
+  int slice_wave_lanes [4][$];
+  bit age_lower_check = 0;
+  bit expect_no_launch = 0;
+  int max_wait_over_age = -1000000;
+
+  // per-run statistics
+  int wave_size_count [33] = '{default: 0};
+  int longest_stall = 0;
+  int stall_cycles = 0;
+  int ready_low_run [4] = '{0, 0, 0, 0};
+
+  // measurement window on wave boundaries of the launch port
+  longint window_from = -1;
+  longint window_to = -1;
+  int window_state = 0;
+  longint window_first = 0;
+  longint window_last = 0;
+  realtime window_first_time = 0.0;
+  realtime window_last_time = 0.0;
+  longint window_records = 0;
+  longint window_lanes = 0;
+  longint window_waves = 0;
+  longint window_full_waves = 0;
+  longint window_full_beats = 0;
+  longint window_pending_lanes = 0;
+
+  // Launched descriptors wait here until no DESC_HI write that began before
+  // the wave's first beat is still in flight.
+  int desc_check_id[$];
+  realtime desc_check_time[$];
+  logic [63:0] desc_check_value[$];
+  bit desc_write_open = 1'b0;
+  realtime desc_write_time = 0.0;
+
+  function automatic void run_desc_checks(bit all);
+    string message;
+    while (desc_check_id.size() != 0) begin
+      if (!all && desc_write_open && desc_check_time[0] >= desc_write_time)
+        break;
+      message = model.check_desc(desc_check_id[0], desc_check_time[0], desc_check_value[0]);
+      if (message != "")
+        fail({"launched ", message});
+      void'(desc_check_id.pop_front());
+      void'(desc_check_time.pop_front());
+      void'(desc_check_value.pop_front());
+    end
+  endfunction
+
+  // ID watched in the starvation case
+  int watch_id = -1;
+  longint watch_latency = -1;
+
+  function automatic bit [150:0] random_record_bits();
+    return {$urandom, $urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  function automatic int popcount4(logic [3:0] bits);
+    return int'(bits[0]) + int'(bits[1]) + int'(bits[2]) + int'(bits[3]);
+  endfunction
+
+  function automatic longint busy_between(longint from, longint to);
+    if (from < 0)
+      from = 0;
+    if (to >= busy_prefix.size())
+      to = busy_prefix.size() - 1;
+    if (to <= from)
+      return 0;
+    return busy_prefix[to] - busy_prefix[from];
+  endfunction
+
+  function automatic void reset_takes_effect();
+    if (wave_open)
+      model.drop_wave();
+    model.core_reset();
+    model_errors();
+    beat_pending = 0;
+    wave_open = 0;
+    enable_allowed = 0;
+    close_at_cycle = -1;
+    core_in_reset = 1;
+    reset_effect_time = $realtime;
+    if (!checks_on)
+      checks_on = 1;
+  endfunction
+
+  function automatic int monitor_suspend();
+    int accepted;
+    accepted = 0;
+    for (int k = 0; k < 4; k++) begin
+      if ($isunknown(susp_ready[k]))
+        fail($sformatf("susp%0d_ready is unknown", k));
+      if (susp_ready[k] === 1'b1) begin
+        if (low_edges >= 3 || core_in_reset)
+          fail($sformatf("susp%0d_ready is high while the core is in reset", k));
+        else if (!enable_allowed)
+          fail($sformatf("susp%0d_ready is high while CTRL.enable is 0", k));
+        else if (mbist_closed)
+          fail($sformatf("susp%0d_ready is high during an MBIST run", k));
+        ready_low_run[k] = 0;
+      end
+      else
+        ready_low_run[k]++;
+      if (susp_valid[k] && susp_ready[k] === 1'b1) begin
+        model.accept(k, susp_data[k], cycle);
+        accepted++;
+      end
+    end
+    model_errors();
+    return accepted;
+  endfunction
+
+  // lanes of the waves of one slice that were presented from a cycle on
+  function automatic longint slice_lanes_since(int slice, longint from);
+    longint lanes;
+    lanes = 0;
+    for (int i = slice_wave_cycle[slice].size() - 1; i >= 0; i--) begin
+      if (slice_wave_cycle[slice][i] < from)
+        break;
+      lanes += slice_wave_lanes[slice][i];
+    end
+    return lanes;
+  endfunction
+
+  // An over-age list leaves within AGE_LIMIT + 64 cycles, plus the waves of
+  // its slice that went ahead of it after it came of age, plus the cycles in
+  // which the launch port was busy. 16 cycles more cover the port buffer.
+  function automatic void check_wave_end();
+    longint waited;
+    longint ahead;
+    longint busy;
+    int limit;
+    int slice;
+    limit = model.wave_age_limit;
+    if (int'(model.age_limit) > limit)
+      limit = int'(model.age_limit);
+    slice = wave_launch_id % 4;
+    waited = wave_present_cycle - model.wave_oldest;
+    ahead = slice_lanes_since(slice, model.wave_oldest + limit);
+    busy = busy_between(model.wave_oldest, wave_present_cycle);
+    if (waited - limit > max_wait_over_age)
+      max_wait_over_age = int'(waited - limit);
+    if (age_checks && waited > limit + 64 + 16 + ahead + busy)
+      fail($sformatf({"wave of ID %0d presented %0d cycles after its oldest record was accepted, ",
+                      "beyond the age limit %0d plus 64, %0d lanes of its slice ahead of it and ",
+                      "%0d busy launch cycles"}, wave_launch_id, waited, limit, ahead, busy));
+    slice_wave_cycle[slice].push_back(wave_present_cycle);
+    slice_wave_lanes[slice].push_back(wave_lane_count);
+    if (slice_wave_cycle[slice].size() > 4096) begin
+      void'(slice_wave_cycle[slice].pop_front());
+      void'(slice_wave_lanes[slice].pop_front());
+    end
+    if (age_lower_check && waited <= limit)
+      fail($sformatf("wave of ID %0d (%0d lanes) launched %0d cycles after its oldest record, within the age limit %0d",
+                     wave_launch_id, wave_lane_count, waited, limit));
+    if (watch_id == wave_launch_id && watch_latency < 0)
+      watch_latency = waited;
+  endfunction
+
+  function automatic void monitor_launch(output int lanes_now, output bit first_now,
+                                         output bit last_now, output int wave_lanes_now,
+                                         output int wave_beats_now);
+    logic [1+1+7+64+4+576-1:0] beat;
+    bit transfer;
+    string message;
+    lanes_now = 0;
+    first_now = 0;
+    last_now = 0;
+    wave_lanes_now = 0;
+    wave_beats_now = 0;
+    beat = {launch_first, launch_last, launch_id, launch_desc, launch_lane_valid, launch_lanes};
+    if ($isunknown(launch_valid)) begin
+      fail("launch_valid is unknown");
+      return;
+    end
+    if (launch_valid && $isunknown({launch_first, launch_last, launch_id, launch_lane_valid}))
+      fail("launch control outputs are unknown during a beat");
+    if (launch_valid && (low_edges >= 3 || core_in_reset))
+      fail("launch_valid is high while the core is in reset");
+
+    // back-pressure and gaps
+    if (beat_pending) begin
+      if (!launch_valid) begin
+        if (low_edges < 3)
+          fail("launch_valid fell without a transfer");
+      end
+      else if (beat !== pending_beat)
+        fail("launch outputs changed while launch_valid waited for launch_ready");
+    end
+    else if (launch_valid) begin
+      if (!wave_open) begin
+        next_present_time = previous_edge_time;
+        next_present_cycle = cycle - 1;
+      end
+    end
+    else if (wave_open && low_edges < 3)
+      fail($sformatf("launch_valid fell inside a wave of ID %0d after %0d beats", wave_launch_id,
+                     wave_beats));
+
+    transfer = launch_valid && launch_ready;
+    if (transfer) begin
+      if (expect_no_launch)
+        fail($sformatf("a wave of ID %0d was launched while no list had a reason to close",
+                       launch_id));
+      if (launch_first && wave_open)
+        fail("launch_first is high inside a wave");
+      if (!launch_first && !wave_open)
+        fail("a wave starts with a beat that lacks launch_first");
+      if (launch_first || !wave_open) begin
+        wave_open = 1;
+        wave_beats = 0;
+        wave_lane_count = 0;
+        wave_launch_id = int'(launch_id);
+        wave_desc = launch_desc;
+        wave_present_time = next_present_time;
+        wave_present_cycle = next_present_cycle;
+        desc_check_id.push_back(int'(launch_id));
+        desc_check_time.push_back(wave_present_time);
+        desc_check_value.push_back(launch_desc);
+        first_now = 1;
+      end
+      else begin
+        if (int'(launch_id) != wave_launch_id)
+          fail($sformatf("launch_id changed from %0d to %0d inside a wave", wave_launch_id,
+                         launch_id));
+        if (launch_desc !== wave_desc)
+          fail($sformatf("launch_desc changed inside a wave of ID %0d", wave_launch_id));
+      end
+      wave_beats++;
+      if (wave_beats > WAVE_BEATS)
+        fail($sformatf("wave of ID %0d runs past eight beats", wave_launch_id));
+      if (!launch_last && launch_lane_valid !== 4'b1111)
+        fail($sformatf("beat %0d of a wave of ID %0d has launch_lane_valid %b but is not the last",
+                       wave_beats, wave_launch_id, launch_lane_valid));
+      if (launch_last && launch_lane_valid === 4'b0000)
+        fail("last beat of a wave carries no lane");
+      for (int j = 0; j < 4; j++)
+        if (launch_lane_valid[j] === 1'b1)
+          model.take_lane(int'(launch_id), launch_lanes[144*j +: 144]);
+      model_errors();
+      lanes_now = popcount4(launch_lane_valid);
+      wave_lane_count += lanes_now;
+      if (launch_last) begin
+        check_wave_end();
+        model.end_wave(wave_launch_id);
+        model_errors();
+        if (wave_lane_count <= WAVE_LANES)
+          wave_size_count[wave_lane_count]++;
+        wave_lanes_now = wave_lane_count;
+        wave_beats_now = wave_beats;
+        last_now = 1;
+        wave_open = 0;
+      end
+    end
+    beat_pending = launch_valid && !launch_ready;
+    pending_beat = beat;
+  endfunction
+
+  function automatic void update_window(int records_now, int lanes_now, bit first_now,
+                                        bit last_now, int wave_lanes_now, int wave_beats_now);
+    if (window_state == 0 && window_from >= 0 && cycle >= window_from && first_now) begin
+      window_state = 1;
+      window_first = cycle;
+      window_first_time = $realtime;
+    end
+    if (window_state != 1)
+      return;
+    window_records += records_now;
+    window_pending_lanes += lanes_now;
+    if (last_now) begin
+      window_lanes += window_pending_lanes;
+      window_waves++;
+      if (wave_lanes_now == WAVE_LANES) begin
+        window_full_waves++;
+        window_full_beats += wave_beats_now;
+      end
+      window_pending_lanes = 0;
+      if (cycle >= window_to) begin
+        window_state = 2;
+        window_last = cycle;
+        window_last_time = $realtime;
+      end
+    end
+  endfunction
+
+  function automatic void drive_suspend();
+    for (int k = 0; k < 4; k++) begin
+      bit done;
+      done = susp_valid[k] && susp_ready[k] === 1'b1;
+      if (done)
+        void'(port_queue[k].pop_front());
+      if (!susp_valid[k] || done) begin
+        if (port_queue[k].size() != 0 && $urandom_range(99) >= idle_percent[k]) begin
+          susp_valid[k] <= 1'b1;
+          susp_data[k] <= port_queue[k][0];
+        end
+        else begin
+          susp_valid[k] <= 1'b0;
+          susp_data[k] <= random_record_bits();
+        end
+      end
+    end
+  endfunction
+
+  function automatic void drive_launch_ready();
+    case (ready_mode)
+      READY_ALWAYS: launch_ready <= 1'b1;
+      READY_NEVER: launch_ready <= 1'b0;
+      READY_RANDOM: launch_ready <= $urandom_range(99) < ready_percent;
+      default: launch_ready <= launch_valid === 1'b1 && !(launch_ready && launch_valid) &&
+                               $urandom_range(99) < ready_percent;
+    endcase
+  endfunction
+
+  always @(posedge clk) begin
+    int accepted_now;
+    int lanes_now;
+    bit first_now;
+    bit last_now;
+    int wave_lanes_now;
+    int wave_beats_now;
+    accepted_now = 0;
+    lanes_now = 0;
+    first_now = 0;
+    last_now = 0;
+    wave_lanes_now = 0;
+    wave_beats_now = 0;
+    previous_edge_time = edge_time;
+    edge_time = $realtime;
+    cycle++;
+    if (rst_n === 1'b0) begin
+      low_edges++;
+      high_edges = 0;
+    end
+    else begin
+      high_edges++;
+      low_edges = 0;
+    end
+    if (close_at_cycle >= 0 && cycle >= close_at_cycle) begin
+      enable_allowed = 0;
+      close_at_cycle = -1;
+    end
+
+    if (checks_on) begin
+      accepted_now = monitor_suspend();
+      monitor_launch(lanes_now, first_now, last_now, wave_lanes_now, wave_beats_now);
+      update_window(accepted_now, lanes_now, first_now, last_now, wave_lanes_now, wave_beats_now);
+    end
+    busy_prefix.push_back((busy_prefix.size() == 0 ? 0 : busy_prefix[busy_prefix.size() - 1]) +
+                          int'(launch_valid === 1'b1));
+
+    if (low_edges == 3)
+      reset_takes_effect();
+    if (high_edges == 3 && core_in_reset) begin
+      core_in_reset = 0;
+      core_leave_time = $realtime;
+      // an access that starts within eight hclk cycles may still end with ERROR
+      if (error_window_to.size() != 0)
+        error_window_to[error_window_to.size() - 1] = core_leave_time + 9 * hclk_period_ns;
+    end
+    model.snapshot(cycle, rst_n !== 1'b1 || core_in_reset);
+
+    // progress watchdog
+    if (accepted_now != 0 || lanes_now != 0 || !(|susp_valid) || ready_mode == READY_NEVER ||
+        core_in_reset || !enable_allowed || mbist_closed)
+      stall_cycles = 0;
+    else
+      stall_cycles++;
+    if (stall_cycles > longest_stall)
+      longest_stall = stall_cycles;
+    if (stall_cycles == 3000)
+      fail("no record accepted and no beat launched for 3000 cycles while records wait at open ports");
+
+    drive_suspend();
+    drive_launch_ready();
+  end
+
+  // clk-domain outputs change only right after a clk edge
+  always @(susp_ready or launch_valid or launch_first or launch_last or launch_id or launch_desc or
+           launch_lane_valid or launch_lanes)
+    if (checks_on && $realtime != edge_time)
+      fail($sformatf("a clk-domain output changed at %0.3f ns, away from the clk edge at %0.3f ns",
+                     $realtime, edge_time));
+
+  // ------------------------------------------------------------------
+  // AHB-Lite master
+  // ------------------------------------------------------------------
+
+  typedef struct {
+    bit write;
+    bit [11:0] address;
+    bit [31:0] wdata;
+    bit [2:0] size;
+    bit [1:0] trans;
+    bit select;
+    int tag;
+  } bus_request_t;
+
+  typedef struct {
+    bit [31:0] rdata;
+    bit error;
+    bit aborted;
+    realtime t_address;
+    realtime t_done;
+    longint c_address;
+    longint c_done;
+  } bus_result_t;
+
+  bus_request_t bus_queue[$];
+  bus_result_t bus_results[int];
+  int bus_next_tag = 0;
+  bit address_busy = 0;
+  bus_request_t address_request;
+  bit data_busy = 0;
+  bus_request_t data_request;
+  realtime data_t_address = 0.0;
+  longint data_c_address = 0;
+  bit error_first = 0;
+  logic other_slave_phase = 1'b0;
+  bit bus_reset_request = 1'b1;
+  bit bus_reset_garbage = 0;
+  bit bus_checks_on = 0;
+  int bus_reset_edges = 0;
+  realtime hclk_edge_time = 0.0;
+
+
+  assign ahb_hready = other_slave_phase ? 1'b1 : ahb_hreadyout;
+
+  function automatic bit error_allowed(realtime t_address, realtime t_done);
+    if (rst_n !== 1'b1 || core_in_reset)
+      return 1;
+    foreach (error_window_from[i])
+      if (t_done >= error_window_from[i] && t_address <= error_window_to[i])
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit error_required(realtime t_address, realtime t_done);
+    // the whole access lies inside a core reset that had taken effect
+    return core_in_reset && reset_effect_time > reset_fall_time && t_address > reset_effect_time &&
+           rst_n !== 1'b1;
+  endfunction
+
+  function automatic void drive_idle();
+    ahb_htrans <= 2'b00;
+    ahb_hsel <= $urandom_range(1);
+    ahb_haddr <= 12'($urandom);
+    ahb_hwrite <= $urandom_range(1);
+    ahb_hsize <= 3'($urandom_range(3));
+    ahb_hburst <= 3'($urandom);
+    ahb_hprot <= 4'($urandom);
+    ahb_hmastlock <= 1'b0;
+  endfunction
+
+  function automatic void present(bus_request_t request);
+    address_request = request;
+    address_busy = 1;
+    ahb_htrans <= request.trans;
+    ahb_hsel <= request.select;
+    ahb_haddr <= request.address;
+    ahb_hwrite <= request.write;
+    ahb_hsize <= request.size;
+    ahb_hburst <= request.trans == 2'b11 ? 3'b001 : 3'($urandom_range(1) ? 0 : 1);
+    ahb_hprot <= 4'($urandom);
+    ahb_hmastlock <= 1'b0;
+  endfunction
+
+  function automatic void present_next();
+    if (bus_queue.size() != 0)
+      present(bus_queue.pop_front());
+    else begin
+      address_busy = 0;
+      drive_idle();
+    end
+  endfunction
+
+  function automatic void apply_write(bus_request_t request, bus_result_t result);
+    case (request.address)
+      REG_CTRL: begin
+        model.enable = request.wdata[0];
+        if (!request.wdata[0] && close_at_cycle < 0)
+          close_at_cycle = cycle + 3;
+        if (request.wdata[0])
+          close_at_cycle = -1;
+      end
+      REG_AGE_LIMIT: begin
+        model.age_limit = request.wdata[14:0];
+        model.age_limit_unknown = 0;
+      end
+      REG_STATUS:
+        if (request.wdata[1])
+          model.range_flag = 0;
+      REG_RANGE_ERRORS:
+        model.range_errors = 0;
+      default:
+        if (request.address >= REG_DESC) begin
+          if (request.address[2])
+            model.desc_write_high(int'(request.address[9:3]), request.wdata, result.t_address,
+                                  result.t_done);
+          else
+            model.desc_write_low(request.wdata);
+        end
+    endcase
+  endfunction
+
+  function automatic void bus_effect(bus_request_t request, bus_result_t result);
+    bit legal;
+    string message;
+    if (result.aborted || !request.select)
+      return;
+    legal = request.size == 3'd2 && valid_address(request.address);
+    if (!legal) begin
+      if (!result.error)
+        fail($sformatf("%s of %03h with hsize %0d completed with OKAY, expected ERROR",
+                       request.write ? "write" : "read", request.address, request.size));
+      return;
+    end
+    if (result.error) begin
+      if (!error_allowed(result.t_address, result.t_done))
+        fail($sformatf("%s of %03h ended with ERROR outside a core reset",
+                       request.write ? "write" : "read", request.address));
+      if (request.write && request.address == REG_CTRL && !model.enable)
+        enable_allowed = 0;
+      return;
+    end
+    if (error_required(result.t_address, result.t_done))
+      fail($sformatf("%s of %03h completed with OKAY while the core was in reset",
+                     request.write ? "write" : "read", request.address));
+    if (request.write)
+      apply_write(request, result);
+    else if (request.address >= REG_DESC) begin
+      message = model.check_desc_word(int'(request.address[9:3]), request.address[2],
+                                      result.t_address, result.rdata);
+      if (message != "")
+        fail(message);
+    end
+    else begin
+      message = model.check_read(request.address, result.rdata, result.c_address, result.c_done,
+                                 mbist_expect);
+      if (message != "")
+        fail(message);
+    end
+  endfunction
+
+  function automatic void complete(bus_request_t request, bit aborted, bit error,
+                                   bit [31:0] rdata);
+    bus_result_t result;
+    if (desc_write_open && request.write && request.address >= REG_DESC)
+      desc_write_open = 0;
+    result.rdata = rdata;
+    result.error = error;
+    result.aborted = aborted;
+    result.t_address = data_t_address;
+    result.t_done = $realtime;
+    result.c_address = data_c_address;
+    result.c_done = cycle;
+    bus_effect(request, result);
+    bus_results[request.tag] = result;
+  endfunction
+
+  always @(posedge hclk) begin
+    bit hready_now;
+    bit error_first_now;
+    hclk_edge_time = $realtime;
+    hready_now = ahb_hready === 1'b1;
+    error_first_now = 0;
+    if (hresetn !== 1'b1) begin
+      // the reset is synchronous, so it shows from the first edge that samples it
+      bus_reset_edges++;
+      if (bus_checks_on && bus_reset_edges > 1 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+        fail("ahb_hreadyout must be 1 and ahb_hresp OKAY while hresetn is low");
+      if (data_busy) begin
+        if (data_request.select && data_request.write && data_request.address >= REG_DESC &&
+            data_request.address[2])
+          model.desc_unknown(int'(data_request.address[9:3]), data_t_address, $realtime);
+        complete(data_request, 1, 0, 32'h0);
+      end
+      if (address_busy)
+        bus_queue.push_front(address_request);
+      data_busy = 0;
+      address_busy = 0;
+      error_first = 0;
+      other_slave_phase <= 1'b0;
+      ahb_hwdata <= $urandom;
+      if (!bus_reset_request) begin
+        hresetn <= 1'b1;
+        present_next();
+      end
+      else if (bus_reset_garbage) begin
+        // a write the slave must not take while in reset
+        ahb_htrans <= 2'b10;
+        ahb_hsel <= 1'b1;
+        ahb_haddr <= REG_AGE_LIMIT;
+        ahb_hwrite <= 1'b1;
+        ahb_hsize <= 3'd2;
+        ahb_hwdata <= 32'h0000_7777;
+      end
+      else
+        drive_idle();
+    end
+    else begin
+      bus_reset_edges = 0;
+      if (bus_checks_on) begin
+        if ($isunknown({ahb_hreadyout, ahb_hresp}))
+          fail("ahb_hreadyout or ahb_hresp is unknown");
+        if (!data_busy || !data_request.select) begin
+          if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+            fail("the slave is not ready with OKAY in a data phase that is not its own");
+        end
+        else if (!hready_now) begin
+          if (ahb_hresp === 1'b1) begin
+            if (error_first)
+              fail("ERROR response holds ahb_hreadyout low for more than one cycle");
+            error_first_now = 1;
+          end
+        end
+        else begin
+          if (ahb_hresp === 1'b1 && !error_first)
+            fail("ERROR response without its first cycle");
+          if (ahb_hresp !== 1'b1 && error_first)
+            fail("ERROR response whose second cycle is OKAY");
+        end
+      end
+      if (data_busy && hready_now)
+        complete(data_request, 0, data_request.select && ahb_hresp === 1'b1, ahb_hrdata);
+      if (bus_reset_request) begin
+        // bus reset asserted in step with hclk; the transfer in flight is dropped
+        hresetn <= 1'b0;
+        if (hready_now) begin
+          data_busy = address_busy;
+          data_request = address_request;
+          data_t_address = $realtime;
+          data_c_address = cycle;
+          address_busy = 0;
+        end
+        drive_idle();
+      end
+      else if (hready_now) begin
+        data_busy = address_busy;
+        data_request = address_request;
+        data_t_address = $realtime;
+        data_c_address = cycle;
+        other_slave_phase <= address_busy && !address_request.select;
+        ahb_hwdata <= address_busy && address_request.write ? address_request.wdata : $urandom;
+        if (address_busy && address_request.select && address_request.write &&
+            address_request.address == REG_CTRL && address_request.size == 3'd2 &&
+            address_request.wdata[0])
+          enable_allowed = 1;
+        if (address_busy && address_request.select && address_request.write &&
+            address_request.address >= REG_DESC) begin
+          desc_write_open = 1;
+          desc_write_time = $realtime;
+        end
+        present_next();
+      end
+      else if (error_first_now && address_busy) begin
+        // the master drops the transfer behind an ERROR
+        bus_queue.push_front(address_request);
+        address_busy = 0;
+        drive_idle();
+      end
+      error_first = error_first_now;
+    end
+    run_desc_checks(0);
+  end
+
+  // hclk-domain outputs change only right after an hclk edge
+  always @(ahb_hreadyout or ahb_hresp or ahb_hrdata)
+    if (bus_checks_on && $realtime != hclk_edge_time)
+      fail($sformatf("an AHB output changed at %0.3f ns, away from the hclk edge", $realtime));
+
+  task automatic bus_post(input bit write, input bit [11:0] address, input bit [31:0] wdata,
+                          input bit [2:0] size, input bit select, input bit [1:0] trans,
+                          output int tag);
+    bus_request_t request;
+    request.write = write;
+    request.address = address;
+    request.wdata = wdata;
+    request.size = size;
+    request.select = select;
+    request.trans = trans;
+    request.tag = bus_next_tag++;
+    tag = request.tag;
+    bus_queue.push_back(request);
+  endtask
+
+  task automatic bus_wait(input int tag, output bus_result_t result);
+    int waited;
+    waited = 0;
+    while (!bus_results.exists(tag)) begin
+      @(posedge hclk);
+      waited++;
+      if (waited == 4000) begin
+        fail($sformatf("AHB access %0d has not completed after 4000 hclk cycles", tag));
+        finish_bench();
+      end
+    end
+    result = bus_results[tag];
+    bus_results.delete(tag);
+  endtask
+
+  task automatic bus_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
+                            input bit [2:0] size, input bit select, output bus_result_t result);
+    int tag;
+    bus_post(write, address, wdata, size, select, 2'b10, tag);
+    bus_wait(tag, result);
+  endtask
+
+  task automatic reg_read(input bit [11:0] address, output bit [31:0] value, output bit error);
+    bus_result_t result;
+    bus_access(0, address, 32'h0, 3'd2, 1, result);
+    value = result.rdata;
+    error = result.error;
+  endtask
+
+  task automatic reg_write(input bit [11:0] address, input bit [31:0] value, output bit error);
+    bus_result_t result;
+    bus_access(1, address, value, 3'd2, 1, result);
+    error = result.error;
+  endtask
+
+  task automatic read_reg(input bit [11:0] address, output bit [31:0] value);
+    bit error;
+    reg_read(address, value, error);
+  endtask
+
+  task automatic write_reg(input bit [11:0] address, input bit [31:0] value);
+    bit error;
+    reg_write(address, value, error);
+  endtask
+
+  // retried while the core is coming out of reset
+  task automatic write_reg_settled(input bit [11:0] address, input bit [31:0] value);
+    bit error;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      reg_write(address, value, error);
+      if (!error)
+        return;
+    end
+    fail($sformatf("write of %03h still ends with ERROR after 40 attempts", address));
+  endtask
+
+  task automatic read_reg_settled(input bit [11:0] address, output bit [31:0] value);
+    bit error;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      reg_read(address, value, error);
+      if (!error)
+        return;
+    end
+    fail($sformatf("read of %03h still ends with ERROR after 40 attempts", address));
+  endtask
+
+  // an access that must end with ERROR and leave every register as it was
+  task automatic expect_bus_error(input bit write, input bit [11:0] address, input bit [2:0] size);
+    bus_result_t result;
+    bus_access(write, address, 32'($urandom), size, 1, result);
+    if (!result.error)
+      fail($sformatf("%s of %03h with hsize %0d did not end with ERROR",
+                     write ? "write" : "read", address, size));
+  endtask
+
+  task automatic write_desc(input int id, input bit [63:0] value);
+    write_reg(REG_DESC + 12'(8 * id), value[31:0]);
+    write_reg(REG_DESC + 12'(8 * id + 4), value[63:32]);
+  endtask
+
+  task automatic set_enable(input bit enable);
+    write_reg(REG_CTRL, {31'b0, enable});
+  endtask
+
+  task automatic flush();
+    write_reg(REG_CTRL, {30'b0, 1'b1, model.enable});
+  endtask
+
+  // ------------------------------------------------------------------
+  // TAP driver
+  // ------------------------------------------------------------------
+
+  bit [3:0] tap_instruction = IR_IDCODE;
+  bit tap_in_reset = 1'b1;
+
+  task automatic tap_step(input bit tms, input bit tdi, output bit tdo);
+    @(negedge tck);
+    tap_tms = tms;
+    tap_tdi = tdi;
+    @(posedge tck);
+    tdo = tap_tdo;
+  endtask
+
+  // Test-Logic-Reset to Run-Test/Idle after a TRST pulse
+  task automatic tap_leave_reset();
+    bit tdo;
+    if (tap_in_reset) begin
+      tap_step(0, 0, tdo);
+      tap_instruction = IR_IDCODE;
+    end
+    tap_in_reset = 0;
+  endtask
+
+  task automatic tap_reset_by_tms();
+    bit tdo;
+    repeat (5) tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_instruction = IR_IDCODE;
+  endtask
+
+  // from Run-Test/Idle to Run-Test/Idle
+  task automatic tap_ir(input bit [3:0] code);
+    bit tdo;
+    bit [3:0] captured;
+    tap_leave_reset();
+    tap_step(1, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(0, 0, tdo);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, code[i], tdo);
+      captured[i] = tdo;
+    end
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    if ($isunknown(captured) || captured !== IR_CAPTURE)
+      fail($sformatf("Capture-IR shifted out %b, expected %b", captured, IR_CAPTURE));
+    tap_instruction = code;
+  endtask
+
+  task automatic tap_dr(input bit [31:0] data, input int length, output bit [31:0] captured);
+    bit tdo;
+    logic [31:0] seen;
+    seen = '0;
+    tap_leave_reset();
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(0, 0, tdo);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, data[i], tdo);
+      seen[i] = tdo;
+    end
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    if ($isunknown(seen))
+      fail($sformatf("tap_tdo is unknown while shifting a data register under instruction %b",
+                     tap_instruction));
+    captured = seen;
+  endtask
+
+  task automatic check_idcode();
+    bit [31:0] captured;
+    tap_leave_reset();
+    if (tap_instruction != IR_IDCODE)
+      tap_ir(IR_IDCODE);
+    tap_dr(32'h0, 32, captured);
+    if (captured != IDCODE)
+      fail($sformatf("IDCODE reads %08h, expected %08h", captured, IDCODE));
+  endtask
+
+  task automatic check_bypass();
+    bit [31:0] captured;
+    bit [31:0] pattern;
+    tap_ir(IR_BYPASS);
+    pattern = $urandom;
+    tap_dr(pattern, 9, captured);
+    if (captured[8:0] != {pattern[7:0], 1'b0})
+      fail($sformatf("BYPASS shifted out %09b for %08b", captured[8:0], pattern[7:0]));
+  endtask
+
+  task automatic mbist_select(input int macro);
+    bit [31:0] captured;
+    tap_ir(IR_MBIST_SELECT);
+    tap_dr(macro, 5, captured);
+    tap_dr(macro, 5, captured);
+    if (captured[4:0] != 5'(macro))
+      fail($sformatf("MBIST_SELECT captures %0d after selecting %0d", captured[4:0], macro));
+  endtask
+
+  task automatic mbist_start();
+    bit [31:0] captured;
+    tap_ir(IR_MBIST_START);
+    tap_dr(32'h1, 1, captured);
+  endtask
+
+  task automatic mbist_status(output bit [15:0] status);
+    bit [31:0] captured;
+    tap_leave_reset();
+    if (tap_instruction != IR_MBIST_STATUS)
+      tap_ir(IR_MBIST_STATUS);
+    tap_dr(32'h0, 16, captured);
+    status = captured[15:0];
+    if (status[15:12] != 0)
+      fail($sformatf("MBIST_STATUS bits 15:12 read %b", status[15:12]));
+  endtask
+
+  // ------------------------------------------------------------------
+  // traffic
+  // ------------------------------------------------------------------
+
+  int unsigned serial = 0;
+
+  // Value 0 is a scrambled serial number, unique in the run, so it keys the
+  // scoreboard. Every other field is random.
+  function automatic bit [150:0] make_record(int id);
+    bit [31:0] key;
+    serial++;
+    key = serial * 32'h9E37_79B1;
+    key = key ^ (key >> 15);
+    return {7'(id), 16'($urandom), $urandom, $urandom, $urandom, key};
+  endfunction
+
+  function automatic int slice_id(int slice, int local_id);
+    return 4 * local_id + slice;
+  endfunction
+
+  function automatic int random_in_range_id();
+    return slice_id($urandom_range(3), $urandom_range(model.ids_per_slice - 1));
+  endfunction
+
+  function automatic int random_out_of_range_id();
+    return slice_id($urandom_range(3), $urandom_range(31, model.ids_per_slice));
+  endfunction
+
+  function automatic void send(int port, int id);
+    port_queue[port].push_back(make_record(id));
+  endfunction
+
+  function automatic int queued_records();
+    return port_queue[0].size() + port_queue[1].size() + port_queue[2].size() +
+           port_queue[3].size();
+  endfunction
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_ports_empty(input int limit);
+    int waited;
+    waited = 0;
+    while (queued_records() != 0 || susp_valid != 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited == limit) begin
+        fail($sformatf("%0d records still wait at the suspend ports after %0d cycles",
+                       queued_records(), limit));
+        finish_bench();
+      end
+    end
+  endtask
+
+  task automatic write_descriptors(input int ids[$]);
+    foreach (ids[i])
+      write_desc(ids[i], {$urandom, $urandom});
+  endtask
+
+  // Flush with launch free, then wait for STATUS.busy to fall. Every record
+  // must have left by then, and the counters must match the model exactly.
+  // 1500 cycles is enough to pop and launch four full slices.
+  task automatic drain_and_check();
+    bit [31:0] value;
+    longint start;
+    ready_mode = READY_ALWAYS;
+    wait_ports_empty(40000);
+    wait_cycles(300);
+    flush();
+    start = cycle;
+    forever begin
+      read_reg(REG_STATUS, value);
+      if (!value[0])
+        break;
+      if (cycle - start > 1500) begin
+        fail($sformatf("STATUS.busy still 1 %0d cycles after a flush, %0d records held",
+                       cycle - start, model.held_count()));
+        return;
+      end
+      wait_cycles(20);
+    end
+    wait_cycles(40);
+    run_desc_checks(1);
+    if (model.held_count() != 0)
+      fail($sformatf("STATUS.busy is 0 but %0d accepted records were never launched",
+                     model.held_count()));
+    read_reg(REG_RECORDS, value);
+    if (value != model.records)
+      fail($sformatf("RECORDS reads %0d after the drain, expected %0d", value, model.records));
+    read_reg(REG_WAVES, value);
+    if (value != model.waves)
+      fail($sformatf("WAVES reads %0d after the drain, expected %0d", value, model.waves));
+    read_reg(REG_RANGE_ERRORS, value);
+    if (value != model.range_errors)
+      fail($sformatf("RANGE_ERRORS reads %0d after the drain, expected %0d", value,
+                     model.range_errors));
+    read_reg(REG_STATUS, value);
+    read_reg(REG_CTRL, value);
+    read_reg(REG_AGE_LIMIT, value);
+  endtask
+
+  function automatic void print_wave_sizes();
+    string line;
+    line = "";
+    for (int size = 1; size <= WAVE_LANES; size++)
+      if (wave_size_count[size] != 0)
+        line = {line, $sformatf(" %0d:%0d", size, wave_size_count[size])};
+    $display("[%0.3f ns] wave sizes (lanes:waves)%s", $realtime, line);
+  endfunction
+
+  task automatic start_window(input int from_now, input int length);
+    window_state = 0;
+    window_from = cycle + from_now;
+    window_to = window_from + length;
+    window_records = 0;
+    window_lanes = 0;
+    window_waves = 0;
+    window_full_waves = 0;
+    window_full_beats = 0;
+    window_pending_lanes = 0;
+  endtask
+
+  task automatic wait_window(input int limit);
+    int waited;
+    waited = 0;
+    while (window_state != 2) begin
+      @(posedge clk);
+      waited++;
+      if (waited == limit) begin
+        fail($sformatf("measurement window did not close within %0d cycles", limit));
+        finish_bench();
+      end
+    end
+  endtask
+
+  // a pulse on rst_n alone, at a phase within the clk period
+  task automatic core_reset_pulse(input int low_cycles, input real fall_phase,
+                                  input real rise_phase);
+    @(posedge clk);
+    #(fall_phase);
+    rst_n = 1'b0;
+    reset_fall_time = $realtime;
+    error_window_from.push_back(reset_fall_time);
+    error_window_to.push_back(1.0e12);
+    repeat (low_cycles) @(posedge clk);
+    #(rise_phase);
+    rst_n = 1'b1;
+    while (core_in_reset)
+      @(posedge clk);
+  endtask
+
+  function automatic real random_phase();
+    return clk_period_ns * real'($urandom_range(95, 5)) / 100.0;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // runs
+  // ------------------------------------------------------------------
+
+  // 16 active IDs per slice, staggered, and port K aimed at slice (K + t) mod 4
+  task automatic run_workload();
+    int issued [4];
+    int ids[$];
+    int cycles;
+    real records_per_cycle;
+    real lanes_per_cycle;
+    real beats_per_wave;
+    for (int slice = 0; slice < 4; slice++)
+      for (int local_id = 0; local_id < 16; local_id++)
+        ids.push_back(slice_id(slice, local_id));
+    write_descriptors(ids);
+    cycles = 5200;
+    issued = '{0, 0, 0, 0};
+    for (int t = 0; t < cycles; t++)
+      for (int port = 0; port < 4; port++) begin
+        int slice;
+        int local_id;
+        int n;
+        slice = (port + t) % 4;
+        n = issued[slice]++;
+        if (n < 240) begin
+          // ID i first gets 2i records
+          int i;
+          i = 1;
+          while (n >= i * (i + 1))
+            i++;
+          local_id = i;
+        end
+        else
+          local_id = (n - 240) % 16;
+        send(port, slice_id(slice, local_id));
+      end
+    set_enable(1);
+    start_window(1200, 3000);
+    wait_window(8000);
+    records_per_cycle = real'(window_records) / real'(window_last - window_first + 1);
+    lanes_per_cycle = real'(window_lanes) / real'(window_last - window_first + 1);
+    beats_per_wave = window_full_waves == 0 ? 0.0 :
+                     real'(window_full_beats) / real'(window_full_waves);
+    $display("[%0.3f ns] window of %0d cycles (%0.3f to %0.3f ns): %0d records, %0d lanes, %0d waves, %0d full",
+             $realtime, window_last - window_first + 1, window_first_time, window_last_time,
+             window_records, window_lanes, window_waves, window_full_waves);
+    $display("FIGURE suspend_records_per_cycle %0.4f", records_per_cycle);
+    $display("FIGURE launch_lanes_per_cycle %0.4f", lanes_per_cycle);
+    $display("FIGURE beats_per_full_wave %0.4f", beats_per_wave);
+    $display("FIGURE workload_window_start_ns %0.3f", window_first_time);
+    $display("FIGURE workload_window_end_ns %0.3f", window_last_time);
+    if (window_full_waves == 0)
+      fail("no full wave in the measurement window");
+    drain_and_check();
+    print_wave_sizes();
+  endtask
+
+  // uniformly random IDs over all 128, reported only
+  task automatic run_all_ids();
+    int ids[$];
+    for (int id = 0; id < 128; id += 3)
+      ids.push_back(id);
+    write_descriptors(ids);
+    for (int n = 0; n < 2500; n++)
+      for (int port = 0; port < 4; port++)
+        send(port, $urandom_range(127));
+    set_enable(1);
+    start_window(800, 2200);
+    wait_window(8000);
+    $display("[%0.3f ns] window of %0d cycles: %0d records, %0d lanes, %0d waves",
+             $realtime, window_last - window_first + 1, window_records, window_lanes,
+             window_waves);
+    $display("FIGURE random_records_per_cycle %0.4f",
+             real'(window_records) / real'(window_last - window_first + 1));
+    $display("FIGURE random_lanes_per_cycle %0.4f",
+             real'(window_lanes) / real'(window_last - window_first + 1));
+    $display("FIGURE random_mean_wave_size %0.4f",
+             window_waves == 0 ? 0.0 : real'(window_lanes) / real'(window_waves));
+    drain_and_check();
+    print_wave_sizes();
+  endtask
+
+  // most records to one slice, then to one ID, then one port alone changing slice
+  task automatic run_skew();
+    int ids[$];
+    longint start;
+    for (int id = 0; id < 64; id++)
+      ids.push_back(id);
+    write_descriptors(ids);
+    set_enable(1);
+
+    // one slice
+    start = cycle;
+    for (int n = 0; n < 500; n++)
+      for (int port = 0; port < 4; port++)
+        send(port, $urandom_range(99) < 85 ? slice_id(0, $urandom_range(15)) :
+                   random_in_range_id());
+    wait_ports_empty(20000);
+    $display("FIGURE skew_slice_records_per_cycle %0.4f", 2000.0 / real'(cycle - start));
+
+    // one ID
+    start = cycle;
+    for (int n = 0; n < 500; n++)
+      for (int port = 0; port < 4; port++)
+        send(port, $urandom_range(99) < 80 ? 9 : random_in_range_id());
+    wait_ports_empty(20000);
+    $display("FIGURE skew_id_records_per_cycle %0.4f", 2000.0 / real'(cycle - start));
+
+    // port 0 alone, back to back, a new slice every record
+    for (int n = 0; n < 600; n++)
+      send(0, slice_id(n % 4, (n / 4) % 12));
+    wait_ports_empty(20000);
+    drain_and_check();
+    print_wave_sizes();
+  endtask
+
+  task automatic run_backpressure();
+    int ids[$];
+    for (int slice = 0; slice < 4; slice++)
+      for (int local_id = 0; local_id < 10; local_id++)
+        ids.push_back(slice_id(slice, local_id));
+    write_descriptors(ids);
+    write_reg(REG_AGE_LIMIT, 300);
+    set_enable(1);
+
+    // random ready
+    ready_mode = READY_RANDOM;
+    ready_percent = 40;
+    for (int n = 0; n < 400; n++)
+      for (int port = 0; port < 4; port++)
+        send(port, ids[$urandom_range(ids.size() - 1)]);
+    wait_ports_empty(20000);
+
+    // ready only after valid
+    ready_mode = READY_AFTER_VALID;
+    ready_percent = 70;
+    for (int n = 0; n < 400; n++)
+      for (int port = 0; port < 4; port++)
+        send(port, ids[$urandom_range(ids.size() - 1)]);
+    wait_ports_empty(20000);
+    wait_cycles(600);
+
+    // long stalls
+    for (int n = 0; n < 400; n++)
+      for (int port = 0; port < 4; port++)
+        send(port, ids[$urandom_range(ids.size() - 1)]);
+    for (int burst = 0; burst < 6; burst++) begin
+      ready_mode = READY_NEVER;
+      wait_cycles($urandom_range(300, 100));
+      ready_mode = READY_RANDOM;
+      ready_percent = 90;
+      wait_cycles($urandom_range(150, 50));
+    end
+    ready_mode = READY_AFTER_VALID;
+    ready_percent = 50;
+    wait_ports_empty(20000);
+    drain_and_check();
+    print_wave_sizes();
+  endtask
+
+  task automatic run_age_flush();
+    bit [31:0] value;
+    int ids[$];
+    int used[$];
+    longint previous;
+    for (int slice = 0; slice < 4; slice++)
+      for (int local_id = 0; local_id < 4; local_id++)
+        ids.push_back(slice_id(slice, local_id));
+    write_descriptors(ids);
+
+    // nothing closes below 32 records with a long age limit, until a flush
+    write_reg(REG_AGE_LIMIT, 32'h7FFF);
+    set_enable(1);
+    expect_no_launch = 1;
+    for (int i = 0; i < 12; i++) begin
+      int count;
+      count = $urandom_range(8, 1);
+      used.push_back(ids[i]);
+      for (int n = 0; n < count; n++)
+        send($urandom_range(3), ids[i]);
+    end
+    wait_ports_empty(2000);
+    wait_cycles(1500);
+    read_reg(REG_STATUS, value);
+    if (!value[0])
+      fail("STATUS.busy is 0 with records queued");
+    expect_no_launch = 0;
+    previous = model.total_waves;
+    flush();
+    wait_cycles(300);
+    if (model.held_count() != 0)
+      fail($sformatf("%0d records still held 300 cycles after a flush", model.held_count()));
+    if (model.total_waves - previous != used.size())
+      fail($sformatf("flush of %0d open lists launched %0d waves", used.size(),
+                     model.total_waves - previous));
+
+    // light traffic closed by the age limit only
+    write_reg(REG_AGE_LIMIT, 150);
+    wait_cycles(20);
+    age_lower_check = 1;
+    for (int t = 0; t < 2500; t++) begin
+      if ($urandom_range(99) < 3)
+        send($urandom_range(3), ids[$urandom_range(7)]);
+      @(posedge clk);
+    end
+    wait_ports_empty(2000);
+    previous = cycle;
+    while (model.held_count() != 0) begin
+      @(posedge clk);
+      if (cycle - previous > 150 + 200) begin
+        fail($sformatf("%0d records not launched by the age limit", model.held_count()));
+        break;
+      end
+    end
+    age_lower_check = 0;
+    read_reg(REG_STATUS, value);
+
+    // a full list every 32 cycles on ID 0 must not starve ID 4 of the same slice
+    write_reg(REG_AGE_LIMIT, 200);
+    for (int n = 0; n < 1600; n++)
+      send(0, 0);
+    wait_cycles(100);
+    watch_id = 4;
+    watch_latency = -1;
+    send(1, 4);
+    wait_cycles(700);
+    // one full list of ID 0 may be popping when ID 4 comes of age
+    if (watch_latency < 0)
+      fail("the over-age record of ID 4 was not launched beside a steady stream to ID 0");
+    else if (watch_latency > 200 + 64 + 16 + 32)
+      fail($sformatf("the over-age record of ID 4 waited %0d cycles beside a steady stream to ID 0",
+                     watch_latency));
+    else
+      $display("[%0.3f ns] over-age record of ID 4 launched %0d cycles after acceptance (age limit 200)",
+               $realtime, watch_latency);
+    $display("FIGURE starved_wave_latency_cycles %0d", watch_latency);
+    watch_id = -1;
+    wait_ports_empty(4000);
+
+    // flush under light traffic
+    write_reg(REG_AGE_LIMIT, 32'h7FFF);
+    for (int n = 0; n < 40; n++)
+      send($urandom_range(3), ids[$urandom_range(ids.size() - 1)]);
+    wait_ports_empty(2000);
+    drain_and_check();
+    print_wave_sizes();
+  endtask
+
+  task automatic run_storage_full();
+    int ids[$];
+    int active;
+    longint start;
+    active = model.ids_per_slice;
+    for (int slice = 0; slice < 4; slice++)
+      for (int local_id = 0; local_id < active; local_id += 2)
+        ids.push_back(slice_id(slice, local_id));
+    write_descriptors(ids);
+    write_reg(REG_AGE_LIMIT, 32'h7FFF);
+    set_enable(1);
+    ready_mode = READY_NEVER;
+    for (int n = 0; n < 1500; n++)
+      for (int port = 0; port < 4; port++)
+        send(port, slice_id((port + n) % 4, $urandom_range(active - 1)));
+    start = cycle;
+    while (!(ready_low_run[0] > 200 && ready_low_run[1] > 200 && ready_low_run[2] > 200 &&
+             ready_low_run[3] > 200)) begin
+      @(posedge clk);
+      if (cycle - start > 4000) begin
+        fail("the suspend ports did not stall with launch stopped");
+        break;
+      end
+    end
+    $display("[%0.3f ns] ports stalled with %0d records held and launch stopped",
+             $realtime, model.held_count());
+    $display("FIGURE storage_full_records_held %0d", model.held_count());
+    if (model.held_count() > 4 * (512 + 64) + 8 + 16)
+      fail($sformatf("%0d records held, more than storage allows", model.held_count()));
+    wait_cycles(500);
+
+    // launch resumes; traffic goes on and must keep flowing
+    ready_mode = READY_ALWAYS;
+    start = cycle;
+    $display("[%0.3f ns] launch resumes with %0d records still to send", $realtime,
+             queued_records());
+    wait_ports_empty(20000);
+    $display("[%0.3f ns] suspend queues empty %0d cycles after launch resumed", $realtime,
+             cycle - start);
+    for (int n = 0; n < 600; n++)
+      for (int port = 0; port < 4; port++)
+        send(port, random_in_range_id());
+    for (int burst = 0; burst < 3; burst++) begin
+      ready_mode = READY_NEVER;
+      wait_cycles(800);
+      ready_mode = READY_RANDOM;
+      ready_percent = 80;
+      wait_cycles(300);
+    end
+    drain_and_check();
+    print_wave_sizes();
+  endtask
+
+  task automatic desc_rewrite(input int id);
+    write_desc(id, {$urandom, $urandom});
+  endtask
+
+  task automatic run_descriptors();
+    int ids[$];
+    bit [31:0] value;
+    bus_result_t result;
+    int tags[$];
+    bit traffic_done;
+    for (int slice = 0; slice < 4; slice++)
+      for (int local_id = 0; local_id < 6; local_id++)
+        ids.push_back(slice_id(slice, local_id));
+    write_descriptors(ids);
+    write_reg(REG_AGE_LIMIT, 120);
+    set_enable(1);
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    for (int port = 0; port < 4; port++)
+      idle_percent[port] = 30;
+    for (int n = 0; n < 700; n++)
+      for (int port = 0; port < 4; port++)
+        send(port, ids[$urandom_range(ids.size() - 1)]);
+
+    traffic_done = 0;
+    fork
+      begin
+        wait_ports_empty(30000);
+        traffic_done = 1;
+      end
+      begin
+        for (int burst = 0; burst < 8; burst++) begin
+          wait_cycles($urandom_range(400, 200));
+          ready_mode = READY_NEVER;
+          wait_cycles($urandom_range(120, 40));
+          ready_mode = READY_RANDOM;
+        end
+      end
+      begin
+        while (!traffic_done) begin
+          int id;
+          int pick;
+          id = ids[$urandom_range(ids.size() - 1)];
+          pick = $urandom_range(99);
+          if (pick < 40)
+            desc_rewrite(id);
+          else if (pick < 60)
+            read_reg(REG_DESC + 12'(8 * id + 4 * $urandom_range(1)), value);
+          else if (pick < 70)
+            read_reg(12'(4 * $urandom_range(3, 5)), value);
+          else if (pick < 76) begin
+            // a 64-bit descriptor as a two-beat incrementing burst
+            int tag;
+            bus_result_t first;
+            tags.delete();
+            bus_post(1, REG_DESC + 12'(8 * id), $urandom, 3'd2, 1, 2'b10, tag);
+            tags.push_back(tag);
+            bus_post(1, REG_DESC + 12'(8 * id + 4), $urandom, 3'd2, 1, 2'b11, tag);
+            tags.push_back(tag);
+            bus_wait(tags[0], first);
+            bus_wait(tags[1], result);
+            if (first.error || result.error)
+              fail("burst write of a descriptor ended with ERROR");
+          end
+          else if (pick < 82) begin
+            // the staging register is shared by all IDs
+            int other;
+            other = ids[$urandom_range(ids.size() - 1)];
+            write_reg(REG_DESC + 12'(8 * id), $urandom);
+            write_reg(REG_DESC + 12'(8 * other + 4), $urandom);
+            read_reg(REG_DESC + 12'(8 * other), value);
+          end
+          else if (pick < 88) begin
+            // illegal accesses change nothing
+            case ($urandom_range(6))
+              0: expect_bus_error(1, REG_CTRL, 3'd1);
+              1: expect_bus_error(0, REG_INFO, 3'd0);
+              2: expect_bus_error(1, REG_AGE_LIMIT, 3'd3);
+              3: expect_bus_error(1, 12'h006, 3'd2);
+              4: expect_bus_error(0, 12'h01C, 3'd2);
+              5: expect_bus_error(1, 12'h800 + 12'(4 * $urandom_range(511)), 3'd2);
+              default: expect_bus_error(1, 12'h020 + 12'(4 * $urandom_range(247)), 3'd2);
+            endcase
+            read_reg(REG_CTRL, value);
+            read_reg(REG_AGE_LIMIT, value);
+          end
+          else if (pick < 94) begin
+            // writes to read-only registers are ignored
+            write_reg(12'(4 * ($urandom_range(2) == 0 ? 0 : $urandom_range(6, 5))), $urandom);
+            read_reg(REG_INFO, value);
+            read_reg(REG_RECORDS, value);
+            read_reg(REG_WAVES, value);
+          end
+          else begin
+            // a transfer to another slave
+            bus_access(1, REG_CTRL, 32'h0, 3'd2, 0, result);
+            bus_access(1, REG_AGE_LIMIT, 32'h5, 3'd2, 0, result);
+            read_reg(REG_CTRL, value);
+            read_reg(REG_AGE_LIMIT, value);
+          end
+        end
+      end
+    join
+    for (int port = 0; port < 4; port++)
+      idle_percent[port] = 0;
+    ready_mode = READY_ALWAYS;
+    wait_cycles(400);
+
+    // range errors, with the block quiet
+    if (model.ids_per_slice < 32) begin
+      for (int n = 0; n < 7; n++)
+        send(n % 4, random_out_of_range_id());
+      wait_ports_empty(2000);
+      wait_cycles(20);
+      read_reg(REG_RANGE_ERRORS, value);
+      if (value != 7)
+        fail($sformatf("RANGE_ERRORS reads %0d after 7 out-of-range records", value));
+      read_reg(REG_STATUS, value);
+      if (!value[1])
+        fail("STATUS range error bit is 0 after out-of-range records");
+      write_reg(REG_STATUS, 32'hFFFF_FFFD);
+      read_reg(REG_STATUS, value);
+      write_reg(REG_STATUS, 32'h0000_0002);
+      read_reg(REG_STATUS, value);
+      if (value[1])
+        fail("STATUS range error bit survives a write of 1");
+      read_reg(REG_RANGE_ERRORS, value);
+      write_reg(REG_RANGE_ERRORS, $urandom);
+      read_reg(REG_RANGE_ERRORS, value);
+      read_reg(REG_STATUS, value);
+    end
+    else
+      $display("[%0.3f ns] IDS_PER_SLICE is 32, so every ID is in range", $realtime);
+
+    // fields that are not listed read 0
+    write_reg(REG_CTRL, 32'hFFFF_FFFD);
+    read_reg(REG_CTRL, value);
+    write_reg(REG_AGE_LIMIT, 32'hFFFF_0100);
+    read_reg(REG_AGE_LIMIT, value);
+    write_reg(REG_STATUS, 32'hFFFF_FFFD);
+    read_reg(REG_STATUS, value);
+    drain_and_check();
+    print_wave_sizes();
+  endtask
+
+  task automatic mbist_run(input int macro);
+    bit [15:0] status;
+    longint start;
+    int limit;
+    mbist_select(macro);
+    mbist_start();
+    start = cycle;
+    limit = 30 * macro_words(macro) + 1000;
+    repeat (5) @(posedge tck);
+    forever begin
+      mbist_status(status);
+      if (status[1] && !status[0])
+        break;
+      if (status[3])
+        fail($sformatf("MBIST start on macro %0d was refused with the block idle", macro));
+      if (cycle - start > limit) begin
+        fail($sformatf("MBIST run on macro %0d not done after %0d cycles", macro, limit));
+        return;
+      end
+    end
+    $display("[%0.3f ns] MBIST macro %0d: status %04h after %0d cycles", $realtime, macro, status,
+             cycle - start);
+    if (status[2])
+      fail($sformatf("MBIST reports a failure on macro %0d at address %0d", macro, status[11:4]));
+    if (status[3] || status[11:4] != 0)
+      fail($sformatf("MBIST status %04h on macro %0d, expected done alone", status, macro));
+  endtask
+
+  task automatic run_mbist();
+    bit [15:0] status;
+    bit [15:0] previous;
+    bit [31:0] value;
+    int ids[$];
+    int macros[$];
+    check_idcode();
+
+    // a macro number above 28 is refused
+    mbist_select(29);
+    mbist_start();
+    repeat (5) @(posedge tck);
+    mbist_status(status);
+    if (status != 16'h0008)
+      fail($sformatf("MBIST status %04h after a start on macro 29, expected refused alone",
+                     status));
+
+    // March C- on each kind, with one slice macro in every slice
+    macros = '{0, 4, 11, 12, 13, 18, 23, 28};
+    foreach (macros[i]) begin
+      if (macros[i] == 13) begin
+        // ports stay closed during a run, whatever CTRL.enable says
+        mbist_select(13);
+        mbist_start();
+        repeat (3) @(posedge tck);
+        mbist_expect = 1;
+        read_reg(REG_STATUS, value);
+        mbist_expect = -1;
+        for (int port = 0; port < 4; port++)
+          send(port, slice_id(port, 1));
+        mbist_closed = 1;
+        set_enable(1);
+        wait_cycles(300);
+        set_enable(0);
+        wait_cycles(10);
+        mbist_closed = 0;
+        forever begin
+          mbist_status(status);
+          if (status[1] && !status[0])
+            break;
+        end
+        if (status != 16'h0002)
+          fail($sformatf("MBIST status %04h on macro 13, expected done alone", status));
+        mbist_expect = 0;
+      end
+      else
+        mbist_run(macros[i]);
+      if (macros[i] == 12)
+        model.desc_forget(0.0, $realtime);
+    end
+    read_reg(REG_STATUS, value);
+
+    // a core reset follows the runs, then traffic
+    core_reset_pulse(6, random_phase(), random_phase());
+    for (int slice = 0; slice < 4; slice++)
+      for (int local_id = 0; local_id < 8; local_id++)
+        ids.push_back(slice_id(slice, local_id));
+    write_descriptors(ids);
+    set_enable(1);
+    for (int n = 0; n < 600; n++)
+      for (int port = 0; port < 4; port++)
+        send(port, ids[$urandom_range(ids.size() - 1)]);
+    wait_cycles(200);
+
+    // a start during traffic is refused and changes nothing
+    mbist_select(14);
+    mbist_status(previous);
+    mbist_start();
+    repeat (5) @(posedge tck);
+    mbist_status(status);
+    if (status != (previous | 16'h0008) || status[0])
+      fail($sformatf("MBIST status %04h after a start during traffic, expected %04h",
+                     status, previous | 16'h0008));
+    wait_ports_empty(20000);
+
+    // and so is one while disabled with records held
+    write_reg(REG_AGE_LIMIT, 32'h7FFF);
+    for (int n = 0; n < 8; n++)
+      send(n % 4, ids[n]);
+    wait_ports_empty(2000);
+    set_enable(0);
+    wait_cycles(20);
+    mbist_status(previous);
+    mbist_start();
+    repeat (5) @(posedge tck);
+    mbist_status(status);
+    if (status != (previous | 16'h0008) || status[0])
+      fail($sformatf("MBIST status %04h after a start with records held, expected %04h",
+                     status, previous | 16'h0008));
+    drain_and_check();
+  endtask
+
+  task automatic run_reset_core();
+    int ids[$];
+    bit [31:0] value;
+    bit error;
+    bit [31:0] high_word;
+    for (int slice = 0; slice < 4; slice++)
+      for (int local_id = 0; local_id < 8; local_id++)
+        ids.push_back(slice_id(slice, local_id));
+    write_descriptors(ids);
+    write_reg(REG_AGE_LIMIT, 300);
+    set_enable(1);
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    for (int n = 0; n < 2400; n++)
+      for (int port = 0; port < 4; port++)
+        send(port, ids[$urandom_range(ids.size() - 1)]);
+    wait_cycles(1200);
+
+    for (int pass = 0; pass < 2; pass++) begin
+      // stage a low word that the reset must clear
+      write_reg(REG_DESC + 12'(8 * 5), 32'hDEAD_BEEF);
+      if (pass == 1)
+        ready_mode = READY_NEVER;
+      fork
+        core_reset_pulse(80, random_phase(), random_phase());
+        begin
+          // accesses while the core is in reset end with ERROR and do nothing
+          while (!(low_edges > 8))
+            @(posedge clk);
+          reg_write(REG_CTRL, 32'h1, error);
+          if (!error)
+            fail("write of CTRL during core reset did not end with ERROR");
+          reg_read(REG_RECORDS, value, error);
+          if (!error)
+            fail("read of RECORDS during core reset did not end with ERROR");
+        end
+      join
+      // the first access right after the core leaves reset
+      read_reg_settled(REG_CTRL, value);
+      if (value != 0)
+        fail($sformatf("CTRL reads %08h after a core reset", value));
+      read_reg_settled(REG_AGE_LIMIT, value);
+      if (value != AGE_LIMIT_RESET)
+        fail($sformatf("AGE_LIMIT reads %08h after a core reset", value));
+      read_reg(REG_STATUS, value);
+      if (value != 0)
+        fail($sformatf("STATUS reads %08h after a core reset", value));
+      read_reg(REG_RANGE_ERRORS, value);
+      if (value != 0)
+        fail($sformatf("RANGE_ERRORS reads %08h after a core reset", value));
+      read_reg(REG_RECORDS, value);
+      if (value != 0)
+        fail($sformatf("RECORDS reads %08h after a core reset", value));
+      read_reg(REG_WAVES, value);
+      if (value != 0)
+        fail($sformatf("WAVES reads %08h after a core reset", value));
+      read_reg(REG_INFO, value);
+      read_reg(REG_DESC + 12'(8 * 9), value);
+      high_word = $urandom;
+      write_reg(REG_DESC + 12'(8 * 5 + 4), high_word);
+      read_reg(REG_DESC + 12'(8 * 5), value);
+      if (value != 0)
+        fail($sformatf("DESC_LO of ID 5 reads %08h, the staging register survived a core reset",
+                       value));
+      read_reg(REG_DESC + 12'(8 * 5 + 4), value);
+      desc_rewrite(5);
+      ready_mode = READY_RANDOM;
+      set_enable(1);
+      write_reg(REG_AGE_LIMIT, 300);
+      wait_cycles(800);
+    end
+    drain_and_check();
+  endtask
+
+  task automatic run_reset_ahb();
+    int ids[$];
+    bit [31:0] value;
+    int tag;
+    bus_result_t result;
+    int old_age;
+    for (int slice = 0; slice < 4; slice++)
+      for (int local_id = 0; local_id < 8; local_id++)
+        ids.push_back(slice_id(slice, local_id));
+    write_descriptors(ids);
+    write_reg(REG_AGE_LIMIT, 250);
+    set_enable(1);
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    for (int n = 0; n < 1800; n++)
+      for (int port = 0; port < 4; port++)
+        send(port, ids[$urandom_range(ids.size() - 1)]);
+    wait_cycles(500);
+
+    // a read dropped in flight, bus writes ignored during reset, and a read
+    // in the first cycle after release
+    bus_post(0, REG_RECORDS, 32'h0, 3'd2, 1, 2'b10, tag);
+    repeat (3) @(posedge hclk);
+    bus_reset_garbage = 1;
+    bus_reset_request = 1;
+    bus_wait(tag, result);
+    if (!result.aborted)
+      $display("[%0.3f ns] read of RECORDS completed before hresetn fell", $realtime);
+    repeat (6) @(posedge hclk);
+    bus_post(0, REG_INFO, 32'h0, 3'd2, 1, 2'b10, tag);
+    bus_reset_request = 0;
+    bus_reset_garbage = 0;
+    bus_wait(tag, result);
+    if (result.error || result.aborted)
+      fail("read of INFO in the first cycle after hresetn rose was not taken");
+    read_reg(REG_AGE_LIMIT, value);
+    read_reg(REG_RECORDS, value);
+    wait_cycles(300);
+
+    // a write in flight: either it took effect or it did not
+    old_age = model.age_limit;
+    bus_post(1, REG_AGE_LIMIT, 32'h0000_0123, 3'd2, 1, 2'b10, tag);
+    repeat (2) @(posedge hclk);
+    bus_reset_request = 1;
+    bus_wait(tag, result);
+    if (result.aborted)
+      model.age_limit_unknown = 1;
+    repeat (4) @(posedge hclk);
+    bus_post(0, REG_AGE_LIMIT, 32'h0, 3'd2, 1, 2'b10, tag);
+    bus_reset_request = 0;
+    bus_wait(tag, result);
+    if (result.error || result.aborted)
+      fail("read of AGE_LIMIT in the first cycle after hresetn rose was not taken");
+    else if (model.age_limit_unknown) begin
+      if (result.rdata != old_age && result.rdata != 32'h123)
+        fail($sformatf("AGE_LIMIT reads %08h after a write cut by hresetn, expected %08h or 00000123",
+                       result.rdata, old_age));
+      model.age_limit = result.rdata;
+      model.age_limit_unknown = 0;
+    end
+    wait_cycles(300);
+
+    // a write in the first cycle after release
+    bus_reset_request = 1;
+    repeat (5) @(posedge hclk);
+    bus_post(1, REG_AGE_LIMIT, 32'h0000_0140, 3'd2, 1, 2'b10, tag);
+    bus_reset_request = 0;
+    bus_wait(tag, result);
+    if (result.error || result.aborted)
+      fail("write of AGE_LIMIT in the first cycle after hresetn rose was not taken");
+    read_reg(REG_AGE_LIMIT, value);
+    read_reg(REG_CTRL, value);
+    read_reg(REG_RECORDS, value);
+    read_reg(REG_WAVES, value);
+    drain_and_check();
+  endtask
+
+  task automatic trst_pulse(input real low_ns);
+    trst_n = 1'b0;
+    #(low_ns);
+    trst_n = 1'b1;
+    tap_in_reset = 1;
+  endtask
+
+  task automatic run_reset_tap();
+    bit [15:0] status;
+    bit [31:0] value;
+    bit [31:0] captured;
+    bit tdo;
+    int ids[$];
+    check_idcode();
+    check_bypass();
+    tap_reset_by_tms();
+    check_idcode();
+
+    // trst_n in the middle of a shift, with a run going on
+    mbist_select(15);
+    mbist_start();
+    repeat (4) @(posedge tck);
+    tap_ir(IR_MBIST_STATUS);
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(0, 0, tdo);
+    repeat (7) tap_step(0, 0, tdo);
+    #(3.3);
+    trst_pulse(27.0);
+    check_idcode();
+    tap_ir(IR_MBIST_SELECT);
+    tap_dr(32'h0, 5, captured);
+    if (captured[4:0] != 0)
+      fail($sformatf("MBIST_SELECT captures %0d after trst_n, expected 0", captured[4:0]));
+    forever begin
+      mbist_status(status);
+      if (status[1] && !status[0])
+        break;
+    end
+    if (status != 16'h0002)
+      fail($sformatf("MBIST status %04h after a run across trst_n, expected done alone", status));
+
+    // a TRST pulse with tck stopped, then an instruction on the first edge
+    tap_ir(IR_BYPASS);
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(0, 0, tdo);
+    tck_running = 0;
+    #(60.0);
+    trst_pulse(40.0);
+    #(15.0);
+    tap_tms = 1'b0;
+    tap_tdi = 1'b0;
+    tck_running = 1;
+    @(posedge tck);
+    tap_in_reset = 0;
+    tap_instruction = IR_IDCODE;
+    tap_ir(IR_BYPASS);
+    check_bypass();
+    check_idcode();
+
+    // the core carries on through TAP resets
+    core_reset_pulse(5, random_phase(), random_phase());
+    for (int slice = 0; slice < 4; slice++)
+      for (int local_id = 0; local_id < 4; local_id++)
+        ids.push_back(slice_id(slice, local_id));
+    write_descriptors(ids);
+    write_reg(REG_AGE_LIMIT, 200);
+    set_enable(1);
+    ready_mode = READY_RANDOM;
+    ready_percent = 85;
+    for (int n = 0; n < 900; n++)
+      for (int port = 0; port < 4; port++)
+        send(port, ids[$urandom_range(ids.size() - 1)]);
+    for (int pass = 0; pass < 3; pass++) begin
+      tap_step(1, 0, tdo);
+      tap_step(1, 0, tdo);
+      tap_step(0, 0, tdo);
+      tap_step(0, 0, tdo);
+      tap_step(0, 1, tdo);
+      #($urandom_range(18, 2));
+      trst_pulse(real'($urandom_range(30, 5)));
+      check_idcode();
+      read_reg(REG_RECORDS, value);
+    end
+    drain_and_check();
+  endtask
+
+  task automatic run_reset_random();
+    int ids[$];
+    bit [31:0] value;
+    bit error;
+    bit traffic_done;
+    for (int slice = 0; slice < 4; slice++)
+      for (int local_id = 0; local_id < 8; local_id++)
+        ids.push_back(slice_id(slice, local_id));
+    write_descriptors(ids);
+    write_reg(REG_AGE_LIMIT, 200);
+    set_enable(1);
+    ready_mode = READY_RANDOM;
+    ready_percent = 75;
+    for (int n = 0; n < 3500; n++)
+      for (int port = 0; port < 4; port++)
+        send(port, $urandom_range(9) == 0 && model.ids_per_slice < 32 ? random_out_of_range_id() :
+                   ids[$urandom_range(ids.size() - 1)]);
+    traffic_done = 0;
+    fork
+      begin
+        for (int pass = 0; pass < 5; pass++) begin
+          wait_cycles($urandom_range(600, 200));
+          core_reset_pulse($urandom_range(12, 4), random_phase(), random_phase());
+          write_reg_settled(REG_CTRL, 32'h1);
+          write_reg_settled(REG_AGE_LIMIT, 200);
+        end
+        traffic_done = 1;
+      end
+      begin
+        // register reads throughout, which may end with ERROR near a reset
+        while (!traffic_done) begin
+          reg_read(12'(4 * $urandom_range(6, 3)), value, error);
+          wait_cycles($urandom_range(30));
+        end
+      end
+    join
+    drain_and_check();
+  endtask
+
+  // ------------------------------------------------------------------
+  // main
+  // ------------------------------------------------------------------
+
+  initial begin
+    bit [31:0] value;
+    real limit_us;
+    void'($value$plusargs("test=%s", test_name));
+    serial = $urandom;
+
+    // every reset from the start; trst_n low clears the TAP without tck
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    error_window_from.push_back(0.0);
+    error_window_to.push_back(1.0e12);
+    #30;
+    trst_n = 1'b1;
+    repeat (8) @(posedge clk);
+    #(random_phase());
+    rst_n = 1'b1;
+    repeat (4) @(posedge hclk);
+    bus_checks_on = 1;
+    bus_reset_request = 0;
+    while (core_in_reset)
+      @(posedge clk);
+
+    read_reg_settled(REG_INFO, value);
+    model.ids_per_slice = int'(value[15:8]);
+    $display("[%0.3f ns] run %s, INFO %08h, IDS_PER_SLICE %0d", $realtime, test_name, value,
+             model.ids_per_slice);
+    if (model.ids_per_slice < 16 || model.ids_per_slice > 32)
+      fail($sformatf("INFO gives IDS_PER_SLICE %0d, outside 16 to 32", model.ids_per_slice));
+    read_reg(REG_INFO, value);
+    read_reg(REG_CTRL, value);
+    read_reg(REG_AGE_LIMIT, value);
+    read_reg(REG_STATUS, value);
+
+    case (test_name)
+      "workload": run_workload();
+      "all_ids": run_all_ids();
+      "skew": run_skew();
+      "backpressure": run_backpressure();
+      "age_flush": run_age_flush();
+      "storage_full": run_storage_full();
+      "descriptors": run_descriptors();
+      "mbist": run_mbist();
+      "reset_core": run_reset_core();
+      "reset_ahb": run_reset_ahb();
+      "reset_tap": run_reset_tap();
+      "reset_random": run_reset_random();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    $display("[%0.3f ns] longest wait without a transfer at open ports: %0d cycles; most cycles past the age limit: %0d",
+             $realtime, longest_stall, max_wait_over_age);
+    finish_bench();
+  end
+
+  // watchdog
+  initial begin
+    #400_000;
+    fail("watchdog: the run did not finish within 400 us");
+    finish_bench();
+  end
+
+endmodule
