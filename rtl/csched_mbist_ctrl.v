@@ -99,10 +99,31 @@ module csched_mbist_ctrl (
     wire       engine_fail;
     wire [6:0] engine_fail_addr;
 
-    wire       unit_busy = top_q ? engine_busy : mbist_slice_busy[slice_q];
-    wire       unit_done = top_q ? engine_done : mbist_slice_done[slice_q];
-    wire       unit_fail = top_q ? engine_fail : mbist_slice_fail[slice_q];
-    wire [7:0] unit_fail_addr = top_q ? {1'b0, engine_fail_addr} : mbist_slice_fail_addr[8 * slice_q +: 8];
+    // Slice status is registered here first, because it comes from the far
+    // end of the strip and would otherwise run into the finish logic.
+    reg [3:0]  slice_busy_q;
+    reg [3:0]  slice_done_q;
+    reg [3:0]  slice_fail_q;
+    reg [31:0] slice_fail_addr_q;
+
+    always @(posedge clk) begin
+        if (!core_rst_n) begin
+            slice_busy_q <= 4'd0;
+            slice_done_q <= 4'd0;
+            slice_fail_q <= 4'd0;
+            slice_fail_addr_q <= 32'd0;
+        end else begin
+            slice_busy_q <= mbist_slice_busy;
+            slice_done_q <= mbist_slice_done;
+            slice_fail_q <= mbist_slice_fail;
+            slice_fail_addr_q <= mbist_slice_fail_addr;
+        end
+    end
+
+    wire       unit_busy = top_q ? engine_busy : slice_busy_q[slice_q];
+    wire       unit_done = top_q ? engine_done : slice_done_q[slice_q];
+    wire       unit_fail = top_q ? engine_fail : slice_fail_q[slice_q];
+    wire [7:0] unit_fail_addr = top_q ? {1'b0, engine_fail_addr} : slice_fail_addr_q[8 * slice_q +: 8];
     wire       finish = (phase == PHASE_RUNNING) & unit_done & ~unit_busy;
 
     always @(posedge clk) begin
