@@ -1,0 +1,115 @@
+{
+  "top": "csched",
+  "files": [
+    "rtl/csched.v",
+    "rtl/csched_ahb_slave.v",
+    "rtl/csched_clock_gate.v",
+    "rtl/csched_control.v",
+    "rtl/csched_launch_reader.v",
+    "rtl/csched_launch_stage.v",
+    "rtl/csched_launch_writer.v",
+    "rtl/csched_march.v",
+    "rtl/csched_mbist_ctrl.v",
+    "rtl/csched_regs.v",
+    "rtl/csched_slice.v",
+    "rtl/csched_slice_former.v",
+    "rtl/csched_slice_free.v",
+    "rtl/csched_slice_list_fifo.v",
+    "rtl/csched_slice_pop.v",
+    "rtl/csched_slice_push.v",
+    "rtl/csched_slice_table.v",
+    "rtl/csched_slice_walker.v",
+    "rtl/csched_sram_desc.v",
+    "rtl/csched_sram_link.v",
+    "rtl/csched_sram_lq.v",
+    "rtl/csched_sram_state.v",
+    "rtl/csched_suspend_port.v",
+    "rtl/csched_sync.v",
+    "rtl/csched_tap.v",
+    "rtl/csched_xbar_tap.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "csched_tb",
+    "files": [
+      "tb/csched_model.sv",
+      "tb/csched_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=all_ids",
+      "+test=skew",
+      "+test=backpressure",
+      "+test=age_flush",
+      "+test=storage_full",
+      "+test=descriptors",
+      "+test=mbist",
+      "+test=reset_core",
+      "+test=reset_ahb",
+      "+test=reset_tap",
+      "+test=reset_random"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/csched_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "fakeram7_128x64",
+    "fakeregfile_64x64",
+    "csched_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/csched/config.mk",
+    "sdc": [
+      "constraints/csched.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_launch_lanes_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,50 @@
+include = "signoff/csched_slice.limits.toml"
+design = "designs/csched_slice.json"
+
+[files]
+synth = "build/flow/csched_slice/synth/synth.v"
+def = "build/flow/csched_slice/final/final.def"
+gds = "build/flow/csched_slice/final/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+# the top's macros, for the bench that tests the slice where it stands
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/csched_slice.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/csched_slice.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/csched_slice.sdc"]
+vars = { SIGNOFF_MODE = "capture" }
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/csched_slice.sdc"]
+vars = { SIGNOFF_MODE = "mbist" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after the floorplan"
