@@ -868,22 +868,24 @@ module csched #(
     // Status and counter events, registered here because the control block
     // sits at the far end of the strip. A record granted to a slice is
     // counted as held for one more cycle, until the slice's own busy covers it.
-    reg       pushed_q;
+    // That mark is kept per slice, next to each tap, because the taps span the
+    // whole strip.
+    reg [3:0] pushed_q;
     reg       busy_q;
     reg [2:0] records_q;
     reg [2:0] range_errors_q;
 
-    wire held = (|slice_busy) | (|port_busy) | pushed_q | (|relay_valid) | (|arrive_valid)
+    wire held = (|slice_busy) | (|port_busy) | (|pushed_q) | (|relay_valid) | (|arrive_valid)
               | writer_busy | reader_busy;
 
     always @(posedge clk) begin
         if (!core_rst_n) begin
-            pushed_q <= 1'b0;
+            pushed_q <= 4'd0;
             busy_q <= 1'b0;
             records_q <= 3'd0;
             range_errors_q <= 3'd0;
         end else begin
-            pushed_q <= |push_valid;
+            pushed_q <= push_valid;
             busy_q <= held;
             records_q <= {2'd0, port_accepted[0]} + {2'd0, port_accepted[1]}
                        + {2'd0, port_accepted[2]} + {2'd0, port_accepted[3]};

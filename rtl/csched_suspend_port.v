@@ -35,10 +35,20 @@ module csched_suspend_port #(
     reg [3:0]   spare_target_q;
     reg [148:0] spare_q;
     reg         room_q;
+    reg         enable_q;
+
+    // The enable is copied next to the pins, because the register that holds
+    // it sits at the far end of the strip.
+    always @(posedge clk) begin
+        if (!rst_n)
+            enable_q <= 1'b0;
+        else
+            enable_q <= cfg_enable;
+    end
 
     // Ready is also low while the core is in reset, so that no transfer
     // completes in the cycle before the reset reaches the registers.
-    assign susp_ready = room_q & rst_n & cfg_enable;
+    assign susp_ready = room_q & rst_n & enable_q;
 
     // range check at the pins
     wire         accept = susp_valid & susp_ready;
