@@ -183,8 +183,11 @@ block takes four records per cycle. With uniformly random IDs it saturates near
 2.6 records per cycle, because a port whose oldest record waits blocks the
 records behind it.
 
-A slice stops taking records while its storage is nearly full. Records then
-wait at the ports, and ``suspK_ready`` falls once a port's buffer is full.
+A slice stops taking records while its storage is nearly full, that is, while
+one of its two banks of 256 records has fewer than 6 free records. While no
+wave is leaving a slice, its new records go to the bank with more free records,
+so a slice takes at least 500 records before it stops. Records then wait at the
+ports, and ``suspK_ready`` falls once a port's buffer is full.
 
 An accepted record is counted in its ID's queue within five cycles, if no other
 record is ahead of it at the port.
