@@ -44,11 +44,14 @@ module csched_slice #(
     input  wire         test_mode
 );
 
-    // Five pushes can be on their way when hold is registered: two in the top
-    // (arbiter and tap stage), one at the pins, one in the link stage and one
-    // in the state stage, which the free count does not show yet. The count
-    // can also fall by one while hold is decided, hence six.
+    // When the free count is read, five records that it does not show can still
+    // arrive: one each in the state stage, the link stage and at the pins, one
+    // granted in this cycle and one in the next, before the arbiters see hold.
+    // The count falls by at most one per cycle, so hold rises below six.
     localparam HOLD_RESERVE = 6;
+
+    // Storage pressure starts the fullest list below 48 free records in either
+    // bank. Lower levels give longer waves but let hold rise at full push rate.
     localparam DRAIN_LEVEL = 48;
 
     // push pipeline

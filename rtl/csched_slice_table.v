@@ -43,19 +43,19 @@ module csched_slice_table #(
 
     localparam [4:0] LAST_ID = IDS[4:0] - 5'd1;
 
-    reg [15:0]      now;
+    reg  [15:0]       now;
     wire [9*IDS-1:0]  heads;
     wire [5*IDS-1:0]  counts;
     wire [16*IDS-1:0] starts;
     wire [IDS-1:0]    old;
     wire [IDS-1:0]    flush_mask;
-    reg [4:0]       scan_id;
-    reg             aged_valid_q;
-    reg [4:0]       aged_id_q;
-    reg             fullest_valid_q;
-    reg [4:0]       fullest_id_q;
-    reg             flush_any_q;
-    reg [4:0]       flush_id_q;
+    reg  [4:0]        scan_id;
+    reg               aged_valid_q;
+    reg  [4:0]        aged_id_q;
+    reg               fullest_valid_q;
+    reg  [4:0]        fullest_id_q;
+    reg               flush_any_q;
+    reg  [4:0]        flush_id_q;
 
     // time base
     always @(posedge clk) begin
@@ -86,6 +86,7 @@ module csched_slice_table #(
     wire        scan_reset = (take_valid & (take_id == scan_id)) | (close_valid & (commit_id == scan_id));
     wire        scan_live = (scan_count != 5'd0) & ~scan_reset;
     wire        scan_aged = old[scan_id] | (scan_wait > {1'b0, cfg_age_limit});
+    wire [15:0] scan_age = old[scan_id] ? 16'hffff : scan_wait;
 
     // Waits of 2^15 cycles or more are kept in a flag, because the 16-bit
     // difference would wrap after 2^16. The scan visits every ID well inside that.
@@ -160,19 +161,27 @@ module csched_slice_table #(
         end
     endgenerate
 
-    // over-age candidate
-    wire aged_reset = (take_valid & (take_id == aged_id_q)) | (close_valid & (commit_id == aged_id_q));
+    // Over-age candidate. An older list found by the scan replaces it, so the
+    // oldest over-age list goes first.
+    reg  [15:0] aged_start;
+
+    wire        aged_reset = (take_valid & (take_id == aged_id_q)) | (close_valid & (commit_id == aged_id_q));
+    wire [15:0] aged_wait = now - aged_start;
+    wire [15:0] aged_age = old[aged_id_q] ? 16'hffff : aged_wait;
+    wire        scan_found = scan_live & scan_aged & ~probe_hit;
+    wire        scan_older = ~aged_valid_q | aged_reset | (scan_age > aged_age);
 
     always @(posedge clk) begin
         if (!rst_n) begin
             aged_valid_q <= 1'b0;
             aged_id_q <= 5'd0;
-        end else if (aged_valid_q) begin
-            if (aged_reset)
-                aged_valid_q <= 1'b0;
-        end else if (scan_live & scan_aged & ~probe_hit) begin
+            aged_start <= 16'd0;
+        end else if (scan_found & scan_older) begin
             aged_valid_q <= 1'b1;
             aged_id_q <= scan_id;
+            aged_start <= starts[16 * scan_id +: 16];
+        end else if (aged_reset) begin
+            aged_valid_q <= 1'b0;
         end
     end
 
