@@ -61,3 +61,6 @@ for {set chain 0} {$chain < 8} {incr chain} {
     drive_port "scan_out\[$chain\]" $last
     puts "scan chain $chain: [llength $core] clk and [llength $bus] hclk flops"
 }
+
+# The lockup latches are new instances, so their supply pins join the grid here.
+global_connect

@@ -19,3 +19,6 @@ for {set chain 0} {$chain < 8} {incr chain} {
     drive_port "scan_out\[$chain\]" $out
     puts "scan chain $chain: [llength $flops] flops"
 }
+
+# The lockup latches are new instances, so their supply pins join the grid here.
+global_connect
