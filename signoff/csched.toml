@@ -53,3 +53,27 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after the floorplan"
+
+# hresetn is released in step with hclk, so it has the bus's budget.
+[[timing.port]]
+name = "hresetn"
+input_ns = [0.0, 1.0]
+
+# In shift the functional ports keep their budgets, now against 10 ns clocks.
+[[timing.port]]
+name = "susp*"
+modes = ["shift"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = "launch_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]

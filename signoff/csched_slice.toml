@@ -48,3 +48,59 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after the floorplan"
+
+# Port budgets of the slice, derived from the top's floorplan and written in
+# the slice's constraints
+[[timing.port]]
+name = "push_*"
+input_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = "hold"
+output_ns = [0.0, 0.95]
+
+[[timing.port]]
+name = "pop_*"
+output_ns = [0.0, 0.70]
+
+[[timing.port]]
+name = "credit"
+input_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "mbist_*"
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "stat_*"
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0, 65]
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0, 25]
+
+[[timing.port]]
+name = "scan_en"
+input_pct = [0, 40]
+
+[[timing.port]]
+name = "test_mode"
+input_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
