@@ -24,7 +24,7 @@ the result, with the fix that the specification (:doc:`plan`) now carries.
        pipeline stage, if one is needed, follows the arbiter and carries data
        and select together.
      - ``test=workload`` (each port changes slice every cycle, checked record
-       by record), ``make check-latency``, both planned
+       by record), passing; ``make check-latency``, planned
    * - R2
      - A nearly full slice pops from bank 1 while pushes fill bank 0. Bank 0
        reaches its reserve and raises hold, while the total free count stays
@@ -34,9 +34,9 @@ the result, with the fix that the specification (:doc:`plan`) now carries.
      - The pressure rule compares the emptier bank with a threshold above the
        hold reserve, and it also fires whenever hold is up and the walker is
        idle.
-     - ``test=storage_full`` with a long age limit, and an RTL assertion that
+     - ``test=storage_full`` with a long age limit, passing; an assertion that
        hold is not up with the walker idle for longer than the former's pick
-       latency, both planned
+       latency, planned
    * - R3
      - With all 32 IDs of a slice active, staggered lists need about
        32 + 16 x 31 = 528 records, more than the 512 a slice holds. Waves
@@ -47,7 +47,7 @@ the result, with the fix that the specification (:doc:`plan`) now carries.
        IDs per slice) is stated, the sustained workload uses 16 per slice, and
        the all-ID case is reported.
      - ``test=workload`` figures against the limits' goals, ``test=all_ids``
-       reported, both planned
+       reported, both passing
    * - R4
      - With ``hresetn`` and ``trst_n`` released through synchronizers, an AHB
        transfer in the first cycle after ``hresetn`` rises is ignored, the TAP
@@ -58,7 +58,7 @@ the result, with the fix that the specification (:doc:`plan`) now carries.
        the AHB system releases it in step with ``hclk``. ``trst_n`` clears the
        TAP's registers asynchronously, and these stay off the scan chains.
      - ``test=reset_ahb`` and ``test=reset_tap`` (an access in the first cycle
-       after each reset, a TRST pulse with ``tck`` stopped), planned
+       after each reset, a TRST pulse with ``tck`` stopped), passing
    * - R5
      - With control registers copied into both domains, a pulse on ``rst_n``
        alone returns the core copies to their reset values while the ``hclk``
@@ -68,7 +68,7 @@ the result, with the fix that the specification (:doc:`plan`) now carries.
        through the request and acknowledge handshake. Both halves go idle on
        either reset, and an access during core reset ends with ERROR.
      - ``test=reset_core`` and ``test=reset_ahb`` (each reset alone in
-       mid-traffic, then a read-back of all control registers), planned
+       mid-traffic, then a read-back of all control registers), passing
    * - R6
      - ``suspK_ready`` and ``launch_valid`` come from flops that take the
        same synchronous reset as the logic behind them. They still show 1 at
@@ -78,7 +78,7 @@ the result, with the fix that the specification (:doc:`plan`) now carries.
      - Both are gated by the synchronized core reset and close in the cycle
        in which the core enters reset. C2 revises how that reset is
        synchronized.
-     - ``test=reset_core``, ``test=reset_random``, planned
+     - ``test=reset_core``, ``test=reset_random``, passing
    * - R7
      - A lockup latch as the last element of a chain releases at 588 ps and,
        with the route back from the west region, reaches ``scan_out`` near
@@ -107,14 +107,14 @@ the result, with the fix that the specification (:doc:`plan`) now carries.
      - None. The limits are set at twice each level's estimate on purpose,
        because synthesis settings alone move the count by half. The planned
        sizes stay 24,000 and 17,000, and counts are reported against them.
-     - cell counts of the first synthesis in the runs table, planned
+     - cell counts of the first synthesis in the runs table (run P1)
    * - R10
      - A 32-bit write into the 128x64 descriptor macro, which has no write
        mask, corrupts the other half of the descriptor.
      - minor
      - The low word is staged in a register, and the high-word write stores
        all 64 bits.
-     - ``test=descriptors``, planned
+     - ``test=descriptors``, passing
    * - R11
      - AHB reads between launcher reads change the descriptor macro's output
        in the middle of a wave.
@@ -122,26 +122,26 @@ the result, with the fix that the specification (:doc:`plan`) now carries.
      - A descriptor register is loaded at wave start and held for the whole
        wave.
      - ``test=descriptors`` with AHB reads during waves and ``launch_ready``
-       stalls, planned
+       stalls, passing
    * - R12
      - With uniformly random target slices, head-of-line blocking saturates
        the crossbar near 2.6 records per cycle.
      - minor
      - None, since only the four heads can compete. Even spreading is defined
        as four distinct slices per cycle, and the random case is reported.
-     - ``test=all_ids`` (random slices, figure reported), planned
+     - ``test=all_ids`` (random slices, figure reported), passing
    * - R13
      - Mirrored slices move their pin edges to the wrong side.
      - minor
      - All four slices are placed unmirrored (R0).
-     - ``make check-floorplan`` (orientation and pin sides), planned
+     - ``make check-floorplan`` (orientation and pin sides), passing
    * - R14
      - An MBIST start during traffic overwrites link words and frees records
        twice.
      - minor
      - A start is accepted only while the block is disabled and holds no
        records, and a core reset must follow a run.
-     - ``test=mbist`` (a start during traffic is refused), planned
+     - ``test=mbist`` (a start during traffic is refused), passing
    * - R15
      - Four fakerams cannot all face one logic column in a slice about 90 um
        tall, because each has its pins on one vertical edge and a column side
@@ -150,13 +150,14 @@ the result, with the fix that the specification (:doc:`plan`) now carries.
      - The state SRAMs run one cycle behind the link SRAMs. Only the two link
        SRAMs are then in the pop loop, and they stand together facing the
        walker's column.
-     - ``signoff`` setup timing of the link loop in the placed slice, planned
+     - placed timing of the link loop, +469.8 ps (run P1); ``signoff``
+       setup timing after routing, planned
    * - R16
      - Gating the launch reads with ``launch_ready`` alone deadlocks with a
        receiver that waits for valid before it raises ready.
      - minor
      - The read enable is ``launch_ready`` or an empty output register.
-     - ``test=backpressure`` (ready raised only after valid), planned
+     - ``test=backpressure`` (ready raised only after valid), passing
    * - C1
      - Full lists can starve an over-age open list for as long as traffic
        lasts. A steady stream to one ID closes a list every 32 cycles, and
@@ -166,7 +167,7 @@ the result, with the fix that the specification (:doc:`plan`) now carries.
      - After each full list the wave former takes an over-age open list next,
        if there is one whose ID has no full list waiting. The wait is bounded,
        and the waves of one ID stay in order.
-     - ``test=age_flush`` with a starvation case, planned
+     - ``test=age_flush`` with a starvation case, passing
    * - C2
      - With ``rst_n`` asserted asynchronously, ``launch_valid`` and
        ``suspK_ready`` change at any point in the cycle and the reset reaches
@@ -179,7 +180,8 @@ the result, with the fix that the specification (:doc:`plan`) now carries.
        which now change only after a ``clk`` edge.
      - ``test=reset_random`` (``rst_n`` at random phases under full traffic,
        no transfer after the ports close, ports changing only after ``clk``
-       edges), planned
+       edges), passing
 
 C1 and C2 are two further faults that the plan held, fixed in the
-specification in the same way. Runs marked planned are not built yet.
+specification in the same way. Runs marked planned are not built yet, and
+"passing" means that the run passes in the testbench on the RTL.
