@@ -5,7 +5,7 @@ include tools/equivalence.mk
 CI_DIR := $(PROJECT_DIR)/build/ci
 CI_JOBS := 4
 CI_CHECKS := lock,design,bench,mutants
-CI_STEPS := signoff-slice signoff-top place-slice equivalence-slice early-slice early-top check-floorplan
+CI_STEPS := signoff-slice signoff-top place-slice equivalence-slice early-slice early-top check-floorplan check-latency
 
 # The placed top needs the slice's LEF where signoff/csched.toml names it,
 # and the flow does not write one there yet, so the top is judged on its
@@ -60,3 +60,18 @@ ci-early-top: $(CI_EARLY_TOP)
 	$(call signoff_step,signoff/csched.toml,$(CI_DIR)/early_top,--early $<)
 
 ci-check-floorplan: check-floorplan
+
+# Suspend-to-count latency, probed inside the slices in an RTL simulation
+LATENCY_DIR := $(PROJECT_DIR)/build/latency
+
+.PHONY: check-latency
+check-latency:
+	rm -rf $(LATENCY_DIR)
+	mkdir -p $(LATENCY_DIR)
+	cd $(LATENCY_DIR) && verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+		--top-module csched_latency_tb $(PROJECT_DIR)/tests/latency/csched_latency_tb.sv \
+		$(addprefix $(PROJECT_DIR)/,$(wildcard rtl/*.v models/*.v)) -o latency > build.log 2>&1
+	cd $(LATENCY_DIR) && ./obj_dir/latency | tee run.log
+	grep -q '^LATENCY PASS' $(LATENCY_DIR)/run.log
+
+ci-check-latency: check-latency
