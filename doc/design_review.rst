@@ -24,7 +24,7 @@ the result, with the fix that the specification (:doc:`plan`) now carries.
        pipeline stage, if one is needed, follows the arbiter and carries data
        and select together.
      - ``test=workload`` (each port changes slice every cycle, checked record
-       by record), passing; ``make check-latency``, planned
+       by record), passing; ``make check-latency``, 3 cycles of 5
    * - R2
      - A nearly full slice pops from bank 1 while pushes fill bank 0. Bank 0
        reaches its reserve and raises hold, while the total free count stays
