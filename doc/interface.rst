@@ -202,8 +202,9 @@ A list is closed and becomes a wave when:
 2. its oldest record has waited longer than AGE_LIMIT cycles,
 3. its slice runs short of storage, in which case the slice's fullest list is
    taken, or
-4. a flush is written to CTRL, which closes every list that holds records at
-   that moment.
+4. a flush is written to CTRL, which marks every list that holds records at
+   that moment. The marked lists are launched one after another, and a record
+   that joins a marked list before it leaves goes with it.
 
 A full list goes first, except that after each full list a slice launches an
 over-age list next, if it has one whose ID has no full list waiting. An over-age
