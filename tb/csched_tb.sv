@@ -222,9 +222,12 @@ module csched_tb;
   int busy_prefix[$];
   bit age_checks = 1'b1;
   longint slice_wave_cycle [4][$];
+  longint slice_waves [4] = '{0, 0, 0, 0};
   int slice_wave_lanes [4][$];
   bit age_lower_check = 0;
   bit expect_no_launch = 0;
+  bit fullest_check = 0;
+  longint flush_cycle = -1;
   int max_wait_over_age = -1000000;
 
   // per-run statistics
@@ -345,6 +348,22 @@ module csched_tb;
     return lanes;
   endfunction
 
+  function automatic void held_by_local_id(int slice, output int counts [32]);
+    counts = '{default: 0};
+    foreach (model.held[key])
+      if (record_id(model.held[key].data) % 4 == slice)
+        counts[record_id(model.held[key].data) / 4]++;
+  endfunction
+
+  function automatic int held_accepted_by(longint last_cycle);
+    int count;
+    count = 0;
+    foreach (model.held[key])
+      if (model.held[key].cycle <= last_cycle)
+        count++;
+    return count;
+  endfunction
+
   // An over-age list leaves within AGE_LIMIT + 64 cycles, plus the waves of
   // its slice that went ahead of it after it came of age, plus the cycles in
   // which the launch port was busy. 16 cycles more cover the port buffer.
@@ -367,15 +386,29 @@ module csched_tb;
       fail($sformatf({"wave of ID %0d presented %0d cycles after its oldest record was accepted, ",
                       "beyond the age limit %0d plus 64, %0d lanes of its slice ahead of it and ",
                       "%0d busy launch cycles"}, wave_launch_id, waited, limit, ahead, busy));
+    slice_waves[slice]++;
     slice_wave_cycle[slice].push_back(wave_present_cycle);
     slice_wave_lanes[slice].push_back(wave_lane_count);
     if (slice_wave_cycle[slice].size() > 4096) begin
       void'(slice_wave_cycle[slice].pop_front());
       void'(slice_wave_lanes[slice].pop_front());
     end
-    if (age_lower_check && waited <= limit)
+    // A list closes early only when it is full or a flush found it open.
+    if (age_lower_check && waited <= limit && wave_lane_count < WAVE_LANES &&
+        model.wave_oldest > flush_cycle)
       fail($sformatf("wave of ID %0d (%0d lanes) launched %0d cycles after its oldest record, within the age limit %0d",
                      wave_launch_id, wave_lane_count, waited, limit));
+
+    // under storage pressure the slice takes its fullest list
+    if (fullest_check) begin
+      int counts [32];
+      held_by_local_id(slice, counts);
+      for (int local_id = 0; local_id < 32; local_id++)
+        if (slice_id(slice, local_id) != wave_launch_id && counts[local_id] > wave_lane_count)
+          fail($sformatf("wave of ID %0d took %0d records under storage pressure while ID %0d held %0d",
+                         wave_launch_id, wave_lane_count, slice_id(slice, local_id),
+                         counts[local_id]));
+    end
     if (watch_id == wave_launch_id && watch_latency < 0)
       watch_latency = waited;
   endfunction
@@ -993,6 +1026,7 @@ module csched_tb;
 
   task automatic flush();
     write_reg(REG_CTRL, {30'b0, 1'b1, model.enable});
+    flush_cycle = cycle;
   endtask
 
   // ------------------------------------------------------------------
@@ -1215,6 +1249,22 @@ module csched_tb;
     read_reg(REG_AGE_LIMIT, value);
   endtask
 
+  // every record accepted by a cycle must leave within a limit
+  task automatic wait_launched(input longint last_cycle, input int limit);
+    longint start;
+    start = cycle;
+    while (held_accepted_by(last_cycle) != 0) begin
+      @(posedge clk);
+      if (cycle - start == limit) begin
+        fail($sformatf("%0d records accepted by cycle %0d still held %0d cycles later",
+                       held_accepted_by(last_cycle), last_cycle, limit));
+        return;
+      end
+    end
+    $display("[%0.3f ns] records accepted by cycle %0d left within %0d cycles", $realtime,
+             last_cycle, cycle - start);
+  endtask
+
   function automatic void print_wave_sizes();
     string line;
     line = "";
@@ -1323,6 +1373,17 @@ module csched_tb;
     $display("FIGURE workload_window_end_ns %0.3f", window_last_time);
     if (window_full_waves == 0)
       fail("no full wave in the measurement window");
+
+    // the bounds of the Performance section; one idle launch cycle misses the second
+    if (window_records < 4 * (window_last - window_first + 1))
+      fail($sformatf("%0d records accepted in a window of %0d cycles, fewer than four per cycle",
+                     window_records, window_last - window_first + 1));
+    if (window_lanes < 4 * (window_last - window_first + 1))
+      fail($sformatf("%0d lanes launched in a window of %0d cycles, fewer than four per cycle",
+                     window_lanes, window_last - window_first + 1));
+    if (window_full_beats > WAVE_BEATS * window_full_waves)
+      fail($sformatf("%0d full waves took %0d beats, more than eight each", window_full_waves,
+                     window_full_beats));
     drain_and_check();
     print_wave_sizes();
   endtask
@@ -1433,25 +1494,28 @@ module csched_tb;
   task automatic run_age_flush();
     bit [31:0] value;
     int ids[$];
-    int used[$];
+    int every_id[$];
+    int order[$];
     longint previous;
     for (int slice = 0; slice < 4; slice++)
       for (int local_id = 0; local_id < 4; local_id++)
         ids.push_back(slice_id(slice, local_id));
     write_descriptors(ids);
+    for (int id = 0; id < 4 * model.ids_per_slice; id++)
+      every_id.push_back(id);
 
-    // nothing closes below 32 records with a long age limit, until a flush
+    // nothing closes below 32 records with a long age limit, until a flush,
+    // with a list open on every ID
     write_reg(REG_AGE_LIMIT, 32'h7FFF);
     set_enable(1);
     expect_no_launch = 1;
-    for (int i = 0; i < 12; i++) begin
+    foreach (every_id[i]) begin
       int count;
-      count = $urandom_range(8, 1);
-      used.push_back(ids[i]);
+      count = $urandom_range(6, 1);
       for (int n = 0; n < count; n++)
-        send($urandom_range(3), ids[i]);
+        send($urandom_range(3), every_id[i]);
     end
-    wait_ports_empty(2000);
+    wait_ports_empty(4000);
     wait_cycles(1500);
     read_reg(REG_STATUS, value);
     if (!value[0])
@@ -1459,21 +1523,62 @@ module csched_tb;
     expect_no_launch = 0;
     previous = model.total_waves;
     flush();
-    wait_cycles(300);
-    if (model.held_count() != 0)
-      fail($sformatf("%0d records still held 300 cycles after a flush", model.held_count()));
-    if (model.total_waves - previous != used.size())
-      fail($sformatf("flush of %0d open lists launched %0d waves", used.size(),
+    wait_launched(flush_cycle, 1500);
+    if (model.total_waves - previous != every_id.size())
+      fail($sformatf("flush of %0d open lists launched %0d waves", every_id.size(),
                      model.total_waves - previous));
 
-    // light traffic closed by the age limit only
-    write_reg(REG_AGE_LIMIT, 150);
-    wait_cycles(20);
+    // A flush closes the lists that are open at that moment, also while full
+    // lists wait ahead of them with launch stalled. A record that arrives later
+    // joins a list that is still waiting, or starts a new one, which must wait
+    // for its own reason to close.
     age_lower_check = 1;
-    for (int t = 0; t < 2500; t++) begin
-      if ($urandom_range(99) < 3)
-        send($urandom_range(3), ids[$urandom_range(7)]);
-      @(posedge clk);
+    ready_mode = READY_NEVER;
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int local_id = 1; local_id <= 5; local_id++)
+        for (int n = 0; n < WAVE_LANES; n++)
+          send(slice, slice_id(slice, local_id));
+      for (int n = 0; n < 31; n++) begin
+        send(slice, slice_id(slice, 16));
+        send(slice, slice_id(slice, 30));
+      end
+      for (int n = 0; n < 3; n++) begin
+        send(slice, slice_id(slice, 0));
+        send(slice, slice_id(slice, 15));
+      end
+    end
+    wait_ports_empty(4000);
+    wait_cycles(100);
+    flush();
+    wait_cycles(50);
+    for (int slice = 0; slice < 4; slice++) begin
+      send(slice, slice_id(slice, 15));
+      send(slice, slice_id(slice, 16));
+      send(slice, slice_id(slice, 30));
+      send(slice, slice_id(slice, 30));
+    end
+    wait_ports_empty(2000);
+    wait_cycles(50);
+    ready_mode = READY_ALWAYS;
+    wait_launched(flush_cycle, 2000);
+    wait_cycles(300);
+    age_lower_check = 0;
+
+    // light traffic on every ID, closed by the age limit only
+    write_reg(REG_AGE_LIMIT, 150);
+    flush();
+    wait_launched(cycle, 1500);
+    age_lower_check = 1;
+    for (int pass = 0; pass < 2; pass++) begin
+      order = every_id;
+      order.shuffle();
+      foreach (order[i]) begin
+        int count;
+        count = $urandom_range(9) == 0 ? $urandom_range(4, 2) : 1;
+        for (int n = 0; n < count; n++)
+          send($urandom_range(3), order[i]);
+        wait_cycles($urandom_range(16, 2));
+      end
     end
     wait_ports_empty(2000);
     previous = cycle;
@@ -1529,6 +1634,80 @@ module csched_tb;
     write_descriptors(ids);
     write_reg(REG_AGE_LIMIT, 32'h7FFF);
     set_enable(1);
+
+    // A slice stops taking records only while a bank is nearly full, so with
+    // launch stalled it takes at least 500 before its ports stall. The rounds
+    // repeat on each slice, because a record that is never freed shows only as
+    // a shortfall.
+    for (int round = 0; round < 8; round++) begin
+      int slice;
+      longint accepted_before;
+      slice = round % 4;
+      accepted_before = model.total_accepted;
+      ready_mode = READY_NEVER;
+      for (int n = 0; n < 640; n++)
+        send(n % 4, slice_id(slice, n % 32));
+      start = cycle;
+      while (!(ready_low_run[0] > 100 && ready_low_run[1] > 100 && ready_low_run[2] > 100 &&
+               ready_low_run[3] > 100)) begin
+        @(posedge clk);
+        if (cycle - start > 3000) begin
+          fail($sformatf("the suspend ports did not stall on slice %0d with launch stopped", slice));
+          break;
+        end
+      end
+      $display("[%0.3f ns] slice %0d took %0d records before its ports stalled", $realtime, slice,
+               model.total_accepted - accepted_before);
+      if (model.total_accepted - accepted_before < 500)
+        fail($sformatf("slice %0d stopped taking records after %0d, fewer than 500", slice,
+                       model.total_accepted - accepted_before));
+      ready_mode = READY_ALWAYS;
+      wait_ports_empty(4000);
+      flush();
+      wait_launched(cycle, 2000);
+    end
+
+    // Under storage pressure a slice takes its fullest list. The large lists
+    // are complete before the pressure starts, and they are sized so that
+    // each pick is decided by a different part of the slice's comparison.
+    begin
+      int sizes [32];
+      int large_ids [6] = '{31, 28, 20, 10, 11, 21};
+      int arrivals[$];
+      longint waves_before [4];
+      sizes = '{default: 15};
+      sizes[31] = 31;
+      sizes[28] = 30;
+      sizes[20] = 29;
+      sizes[10] = 27;
+      sizes[11] = 24;
+      sizes[21] = 5;
+      foreach (large_ids[i])
+        for (int n = 0; n < sizes[large_ids[i]]; n++)
+          arrivals.push_back(large_ids[i]);
+      for (int n = 0; n < 15; n++)
+        for (int local_id = 0; local_id < 32; local_id++)
+          if (!(local_id inside {large_ids}))
+            arrivals.push_back(local_id);
+      for (int slice = 0; slice < 4; slice++)
+        waves_before[slice] = slice_waves[slice];
+      ready_mode = READY_NEVER;
+      fullest_check = 1;
+      for (int n = 0; n < arrivals.size(); n++)
+        for (int port = 0; port < 4; port++)
+          send(port, slice_id((port + n) % 4, arrivals[n]));
+      wait_ports_empty(4000);
+      wait_cycles(50);
+      ready_mode = READY_ALWAYS;
+      wait_cycles(1500);
+      fullest_check = 0;
+      for (int slice = 0; slice < 4; slice++)
+        if (slice_waves[slice] == waves_before[slice])
+          fail($sformatf("storage pressure launched no wave from slice %0d", slice));
+      flush();
+      wait_launched(cycle, 2000);
+    end
+
     ready_mode = READY_NEVER;
     for (int n = 0; n < 1500; n++)
       for (int port = 0; port < 4; port++)
@@ -1716,6 +1895,138 @@ module csched_tb;
     print_wave_sizes();
   endtask
 
+  // Memory faults from +mbist_fault=PATH:ADDRESS:BIT:VALUE[:AGGRESSOR],...,
+  // the list that the macro models inject. PATH is the end of a wrapper's
+  // instance name, so one entry can name the same macro in every slice.
+  typedef struct {
+    int macro;
+    int address;
+    int bit_index;
+    bit value;
+    int aggressor;
+  } memory_fault_t;
+
+  memory_fault_t memory_faults[$];
+
+  function automatic string macro_path(int macro);
+    string parts [4] = '{"u_state0", "u_state1", "u_link0", "u_link1"};
+    if (macro < 12)
+      return $sformatf("dut.u_lq_g%0d_%0d", macro / 3, macro % 3);
+    if (macro == 12)
+      return "dut.u_desc";
+    return $sformatf("dut.u_slice%0d.%s", (macro - 13) / 4, parts[(macro - 13) % 4]);
+  endfunction
+
+  function automatic bit path_ends_with(string path, string suffix);
+    if (suffix.len() == 0 || suffix.len() > path.len())
+      return 0;
+    if (path.substr(path.len() - suffix.len(), path.len() - 1) != suffix)
+      return 0;
+    return path.len() == suffix.len() || path[path.len() - suffix.len() - 1] == ".";
+  endfunction
+
+  function automatic void read_memory_faults();
+    string list;
+    string part [5];
+    int parts;
+    bit named;
+    memory_fault_t fault;
+    if (!$value$plusargs("mbist_fault=%s", list))
+      return;
+    list = {list, ","};
+    parts = 0;
+    part[0] = "";
+    for (int i = 0; i < list.len(); i++) begin
+      if (list[i] == ",") begin
+        if (parts != 3 && parts != 4) begin
+          fail($sformatf("cannot read the fault '%s:%s' of +mbist_fault", part[0], part[1]));
+          return;
+        end
+        named = 0;
+        for (int macro = 0; macro < 29; macro++)
+          if (path_ends_with(macro_path(macro), part[0])) begin
+            fault.macro = macro;
+            fault.address = part[1].atoi();
+            fault.bit_index = part[2].atoi();
+            fault.value = part[3].atoi();
+            fault.aggressor = parts == 4 ? part[4].atoi() : -1;
+            memory_faults.push_back(fault);
+            named = 1;
+          end
+        if (!named)
+          fail($sformatf("+mbist_fault names no macro with '%s'", part[0]));
+        parts = 0;
+        part[0] = "";
+      end
+      else if (list[i] == ":" && parts < 4) begin
+        parts++;
+        part[parts] = "";
+      end
+      else
+        part[parts] = {part[parts], list.substr(i, i)};
+    end
+  endfunction
+
+  // The first failing address that March C- must report for a macro, or -1
+  // when it must pass. Only the faulty bits are followed, since every other
+  // bit reads back what was last written.
+  function automatic int march_first_fail(int macro);
+    memory_fault_t faults[$];
+    bit stored[int];
+    int words;
+    faults = memory_faults.find(fault) with (fault.macro == macro);
+    if (faults.size() == 0)
+      return -1;
+    words = macro_words(macro);
+
+    // w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0
+    for (int element = 0; element < 6; element++)
+      for (int step = 0; step < words; step++) begin
+        int address;
+        address = (element == 3 || element == 4) ? words - 1 - step : step;
+        if (element != 0) begin
+          bit expected;
+          expected = element == 2 || element == 4;
+          foreach (faults[i])
+            if (faults[i].address == address) begin
+              bit seen;
+              seen = faults[i].aggressor < 0 ? faults[i].value :
+                     stored[256 * address + faults[i].bit_index];
+              if (seen != expected)
+                return address;
+            end
+        end
+        if (element != 5) begin
+          bit written;
+          written = element == 1 || element == 3;
+          foreach (faults[i])
+            if (faults[i].address == address)
+              stored[256 * address + faults[i].bit_index] = written;
+          foreach (faults[i])
+            if (faults[i].aggressor == address && written)
+              stored[256 * faults[i].address + faults[i].bit_index] = faults[i].value;
+        end
+      end
+    return -1;
+  endfunction
+
+  // status of a finished run against the faults of its macro
+  function automatic void check_mbist_result(int macro, bit [15:0] status);
+    int expected;
+    expected = march_first_fail(macro);
+    if (status[3] || status[0] || !status[1])
+      fail($sformatf("MBIST status %04h on macro %0d, expected done", status, macro));
+    else if (expected < 0 && (status[2] || status[11:4] != 0))
+      fail($sformatf("MBIST reports a failure on macro %0d at address %0d (status %04h)", macro,
+                     status[11:4], status));
+    else if (expected >= 0 && !status[2])
+      fail($sformatf("MBIST passes macro %0d, where March C- must fail first at address %0d",
+                     macro, expected));
+    else if (expected >= 0 && status[11:4] != expected)
+      fail($sformatf("MBIST reports address %0d as the first failure on macro %0d, expected %0d",
+                     status[11:4], macro, expected));
+  endfunction
+
   task automatic mbist_run(input int macro);
     bit [15:0] status;
     longint start;
@@ -1738,10 +2049,7 @@ module csched_tb;
     end
     $display("[%0.3f ns] MBIST macro %0d: status %04h after %0d cycles", $realtime, macro, status,
              cycle - start);
-    if (status[2])
-      fail($sformatf("MBIST reports a failure on macro %0d at address %0d", macro, status[11:4]));
-    if (status[3] || status[11:4] != 0)
-      fail($sformatf("MBIST status %04h on macro %0d, expected done alone", status, macro));
+    check_mbist_result(macro, status);
   endtask
 
   task automatic run_mbist();
@@ -1761,8 +2069,12 @@ module csched_tb;
       fail($sformatf("MBIST status %04h after a start on macro 29, expected refused alone",
                      status));
 
-    // March C- on each kind, with one slice macro in every slice
-    macros = '{0, 4, 11, 12, 13, 18, 23, 28};
+    // March C- on every macro, some of them with faults
+    read_memory_faults();
+    if (memory_faults.size() == 0)
+      fail("the mbist run needs faults in +mbist_fault");
+    for (int macro = 0; macro < 29; macro++)
+      macros.push_back(macro);
     foreach (macros[i]) begin
       if (macros[i] == 13) begin
         // ports stay closed during a run, whatever CTRL.enable says
@@ -1785,8 +2097,7 @@ module csched_tb;
           if (status[1] && !status[0])
             break;
         end
-        if (status != 16'h0002)
-          fail($sformatf("MBIST status %04h on macro 13, expected done alone", status));
+        check_mbist_result(13, status);
         mbist_expect = 0;
       end
       else
