@@ -402,6 +402,14 @@ which come to about 2,000 um2 in all (17,000 cells at the same average). At
 120 x 112 um it is about 40% full. The spare room takes the launch buses that
 arrive from the four slices and the 655 launch pins.
 
+The trial synthesis (run P1 in ``runs/``) set the real figures. A slice has
+11,451 cells at synthesis, half the estimate, and its placed design area is
+5,368 um2 with the SRAMs. At 53% that gives a slice of 113.4 x 91.8 um, kept
+at the state SRAM's height. The top has 13,895 cells, and the strip came to
+567.4 x 109.1 um (5.2 to 1), with a west region of 74.3 um and channels of at
+most 9.72 um. The region sizes below are the estimates that the floorplan
+started from.
+
 Regions
 ~~~~~~~
 
