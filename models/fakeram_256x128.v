@@ -37,6 +37,12 @@ module fakeram_256x128 (
                 if (instance_name[i] != "\\" && instance_name[i] != " ")
                     path = {path, instance_name.substr(i, i)};
 
+            // The sign-off flattener writes u_ before each flattened name, so a
+            // ".u_u_" is read as ".u_" to keep the wrapper names of the RTL.
+            for (int i = 0; i + 5 <= path.len(); i++)
+                if (path.substr(i, i + 4) == ".u_u_")
+                    path = {path.substr(0, i), path.substr(i + 3, path.len() - 1)};
+
             // the wrapper's name
             cut = 0;
             for (int i = 0; i < path.len(); i++)
