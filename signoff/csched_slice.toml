@@ -104,3 +104,13 @@ input_pct = [0, 40]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain ends in a lockup latch where it leaves the slice for the next partition"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode has no logic in the slice; the pin is held by case analysis in each mode and keeps the slice's pins equal to the top's scan interface"
