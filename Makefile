@@ -19,6 +19,7 @@ SLOW_LIBS := $(foreach vt,$(VTS),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123
 	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
+TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 # DFFHQx4 has no scan twin, and SDF and ICG cells are placed by the scan
 # swap and the RTL only.
@@ -101,35 +102,93 @@ SLICE_MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x32.li
 SLICE_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 SLICE_FLOOR := $(addprefix flow/csched_slice/,outline.tcl columns.tcl grid.tcl pins.tcl macros.tcl pdn.tcl)
 
-SLICE_ABSTRACT := $(BUILD)/csched_slice/abstract
+SLICE_VIEWS := $(BUILD)/csched_slice/views
 TOP_RTL = $(if $(wildcard rtl/csched.v),$(call rtl_of,csched,csched_slice),rtl/csched.v)
 TOP_MACRO_LIBS := $(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
 TOP_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
-TOP_FLOOR := $(addprefix flow/csched/,outline.tcl strip.tcl pins.tcl macros.tcl regions.tcl pdn.tcl) $(SLICE_ABSTRACT)/csched_slice.lef $(SLICE_ABSTRACT)/csched_slice_slow.lib
+TOP_FLOOR := $(addprefix flow/csched/,outline.tcl strip.tcl pins.tcl macros.tcl regions.tcl pdn.tcl) $(SLICE_VIEWS)/csched_slice.lef $(SLICE_VIEWS)/csched_slice_slow.lib
 
 $(eval $(call level,csched_slice,$(SLICE_RTL),$(SLICE_MACRO_LIBS),,rst_n,$(SLICE_FLOOR),,$(SLICE_MACRO_LEFS),flow/csched_slice/scan_chains.tcl))
-$(eval $(call level,csched,$(TOP_RTL),$(TOP_MACRO_LIBS) $(SLICE_ABSTRACT)/csched_slice_slow.lib,csched_slice,rst_n hresetn trst_n,$(TOP_FLOOR),$(SLICE_ABSTRACT)/csched_slice_slow.lib,$(TOP_MACRO_LEFS) $(SLICE_ABSTRACT)/csched_slice.lef,flow/csched/scan_chains.tcl,csched_xbar_tap))
+$(eval $(call level,csched,$(TOP_RTL),$(TOP_MACRO_LIBS) $(SLICE_VIEWS)/csched_slice_slow.lib,csched_slice,rst_n hresetn trst_n,$(TOP_FLOOR),$(SLICE_VIEWS)/csched_slice_slow.lib,$(TOP_MACRO_LEFS) $(SLICE_VIEWS)/csched_slice.lef,flow/csched/scan_chains.tcl,csched_xbar_tap))
 
-# Slice views for the top, from the placed slice
-$(eval $(call content_stamp,$(BUILD)/csched_slice/abstract.inputs,$(BUILD)/csched_slice/place.def constraints/csched_slice.sdc flow/common/abstract.tcl,$(SLOW_LIBS) $(FAST_LIBS)))
+# Slice views for the top, from the routed slice, one corner a session
+$(eval $(call content_stamp,$(BUILD)/csched_slice/views.inputs,$(BUILD)/csched_slice/final/final.def constraints/csched_slice.sdc flow/common/views.tcl,$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS)))
 
-$(SLICE_ABSTRACT)/csched_slice_slow.lib $(SLICE_ABSTRACT)/csched_slice_fast.lib $(SLICE_ABSTRACT)/csched_slice.lef &: $(BUILD)/csched_slice/abstract.inputs
-	mkdir -p $(SLICE_ABSTRACT)
-	LIBS="$(SLOW_LIBS) $(SLICE_MACRO_LIBS)" DB=$(csched_slice_RESULTS)/3_6_place_repair_timing.odb SDC=$(PROJECT_DIR)/constraints/csched_slice.sdc \
-	VIEW=$(SLICE_ABSTRACT)/csched_slice_slow.lib LEF=$(SLICE_ABSTRACT)/csched_slice.lef PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(call run_layout_script,$(FLOW_DIR)/common/abstract.tcl,$(SLICE_ABSTRACT)/slow.log)
-	LIBS="$(FAST_LIBS) $(SLICE_MACRO_LIBS)" DB=$(csched_slice_RESULTS)/3_6_place_repair_timing.odb SDC=$(PROJECT_DIR)/constraints/csched_slice.sdc \
-	VIEW=$(SLICE_ABSTRACT)/csched_slice_fast.lib PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(call run_layout_script,$(FLOW_DIR)/common/abstract.tcl,$(SLICE_ABSTRACT)/fast.log)
+$(SLICE_VIEWS)/csched_slice_slow.lib $(SLICE_VIEWS)/csched_slice_typical.lib $(SLICE_VIEWS)/csched_slice_fast.lib $(SLICE_VIEWS)/csched_slice.lef &: $(BUILD)/csched_slice/views.inputs
+	mkdir -p $(SLICE_VIEWS)
+	for corner in slow typical fast; do \
+	case $$corner in slow) libs="$(SLOW_LIBS)";; typical) libs="$(TYPICAL_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
+	lef=""; [ $$corner = slow ] && lef=$(SLICE_VIEWS)/csched_slice.lef; \
+	LIBS="$$libs $(SLICE_MACRO_LIBS)" DB=$(csched_slice_RESULTS)/6_final.odb SPEF=$(csched_slice_RESULTS)/6_final.spef \
+	SDC=$(PROJECT_DIR)/constraints/csched_slice.sdc VIEW=$(SLICE_VIEWS)/csched_slice_$$corner.lib LEF=$$lef \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(call run_layout_script,$(FLOW_DIR)/common/views.tcl,$(SLICE_VIEWS)/$$corner.log) || exit 1; \
+	done
 
-.PHONY: synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top check-floorplan
+# Back end of one level, each stage from the saved database of the one
+# before: $(1) design, $(2) LEFs for the picture, $(3) extra inputs of the
+# final stage
+CTS_SCRIPTS := flow/common/cts_detach.tcl flow/common/cts_repair.tcl flow/common/parasitics.tcl
+FINAL_SCRIPTS := flow/common/gds_pins.py flow/common/picture.tcl
+
+define backend
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/cts.inputs,$(BUILD)/$(1)/place.def constraints/$(1).sdc flow/$(1)/config.mk $(CTS_SCRIPTS) tools/tools.mk,do-cts))
+
+# The flow's tree step reads 3_place.odb, which predates the repair after
+# placement, so the repaired database takes its place.
+$(BUILD)/$(1)/cts.def: $(BUILD)/$(1)/cts.inputs
+	cp $$($(1)_RESULTS)/3_6_place_repair_timing.odb $$($(1)_RESULTS)/3_place.odb
+	$$(call run_layout,$(FLOW_DIR)/$(1)/config.mk,$$($(1)_WORK),do-cts)
+	DB=$$($(1)_RESULTS)/4_cts.odb DEF=$$@ $$(call run_layout_script,$(FLOW_DIR)/common/write_def.tcl,$(BUILD)/$(1)/cts_def.log)
+
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/grt.inputs,$(BUILD)/$(1)/cts.def flow/$(1)/config.mk tools/tools.mk,do-5_1_grt))
+
+$(BUILD)/$(1)/grt.def: $(BUILD)/$(1)/grt.inputs
+	$$(call run_layout,$(FLOW_DIR)/$(1)/config.mk,$$($(1)_WORK),do-5_1_grt)
+	DB=$$($(1)_RESULTS)/5_1_grt.odb DEF=$$@ $$(call run_layout_script,$(FLOW_DIR)/common/write_def.tcl,$(BUILD)/$(1)/grt_def.log)
+
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/route.inputs,$(BUILD)/$(1)/grt.def flow/$(1)/config.mk tools/tools.mk,do-5_2_route do-5_3_fillcell))
+
+$(BUILD)/$(1)/route.def: $(BUILD)/$(1)/route.inputs
+	$$(call run_layout,$(FLOW_DIR)/$(1)/config.mk,$$($(1)_WORK),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	DB=$$($(1)_RESULTS)/5_route.odb DEF=$$@ $$(call run_layout_script,$(FLOW_DIR)/common/write_def.tcl,$(BUILD)/$(1)/route_def.log)
+
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/final.inputs,$(BUILD)/$(1)/route.def flow/$(1)/config.mk $(FINAL_SCRIPTS) tools/tools.mk $(3),do-finish do-gds))
+
+# The stream keeps pin shapes on the pin purpose only, so they are copied to
+# the drawn metal that the level above connects to.
+$(BUILD)/$(1)/final/final.def $(BUILD)/$(1)/final/final.gds &: $(BUILD)/$(1)/final.inputs
+	mkdir -p $(BUILD)/$(1)/final
+	$$(call run_layout,$(FLOW_DIR)/$(1)/config.mk,$$($(1)_WORK),do-finish do-gds)
+	cp $$($(1)_RESULTS)/6_final.def $(BUILD)/$(1)/final/final.def
+	cp $$($(1)_RESULTS)/6_final.v $(BUILD)/$(1)/final/final.v
+	cp $$($(1)_RESULTS)/6_final.spef $(BUILD)/$(1)/final/final.spef
+	cp $$($(1)_RESULTS)/6_final.sdc $(BUILD)/$(1)/final/final.sdc
+	klayout -b -r $(FLOW_DIR)/common/gds_pins.py -rd input=$$($(1)_RESULTS)/6_final.gds \
+		-rd output=$(BUILD)/$(1)/final/final.gds > $(BUILD)/$(1)/final/gds_pins.log 2>&1
+	DEF=$(BUILD)/$(1)/final/final.def IMAGE=$(BUILD)/$(1)/final/final.png LEFS="$(CELL_LEFS) $(2)" \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(FLOW_DIR)/common/picture.tcl > $(BUILD)/$(1)/final/picture.log 2>&1
+endef
+
+$(eval $(call backend,csched_slice,$(SLICE_MACRO_LEFS),))
+$(eval $(call backend,csched,$(TOP_MACRO_LEFS) $(SLICE_VIEWS)/csched_slice.lef,$(BUILD)/csched_slice/final/final.gds $(SLICE_VIEWS)/csched_slice_fast.lib))
+
+.PHONY: synth-slice floorplan-slice place-slice synth-top floorplan-top place-top check-floorplan
+.PHONY: cts-slice grt-slice route-slice final-slice views-slice cts-top grt-top route-top final-top
 synth-slice: $(BUILD)/csched_slice/synth/synth.v
 floorplan-slice: $(BUILD)/csched_slice/floorplan.def
-abstract-slice: $(SLICE_ABSTRACT)/csched_slice.lef
 floorplan-top: $(BUILD)/csched/floorplan.def
 place-slice: $(BUILD)/csched_slice/place.def $(BUILD)/csched_slice/place_timing.rpt
 synth-top: $(BUILD)/csched/synth/synth.v
 place-top: $(BUILD)/csched/place.def $(BUILD)/csched/place_timing.rpt
+cts-slice: $(BUILD)/csched_slice/cts.def
+grt-slice: $(BUILD)/csched_slice/grt.def
+route-slice: $(BUILD)/csched_slice/route.def
+final-slice: $(BUILD)/csched_slice/final/final.gds
+views-slice: $(SLICE_VIEWS)/csched_slice.lef
+cts-top: $(BUILD)/csched/cts.def
+grt-top: $(BUILD)/csched/grt.def
+route-top: $(BUILD)/csched/route.def
+final-top: $(BUILD)/csched/final/final.gds
 
 check-floorplan: $(BUILD)/csched_slice/place.def $(BUILD)/csched/place.def
 	for level in csched_slice csched; do \
@@ -138,3 +197,5 @@ check-floorplan: $(BUILD)/csched_slice/place.def $(BUILD)/csched/place.def
 	$(call run_layout_script,$(PROJECT_DIR)/scripts/check_floorplan.tcl,$(BUILD)/$$level/check_floorplan.log); \
 	status=$$?; grep -E "^(PASS|FAIL|ERROR)|misses" $(BUILD)/$$level/check_floorplan.log; \
 	[ $$status -eq 0 ] || exit $$status; done
+
+include ci.mk

@@ -60,14 +60,45 @@ proc lockup_latch {name net clock_net near} {
     return $out
 }
 
-# Drives an output port from a net, and removes a tie cell that drove it
-# alone before.
+# Drives an output port from a net through the buffer that the flow put at
+# the port, or through a new one, and removes a tie cell left without loads.
+# Every port that switches needs a buffer of its own.
 proc drive_port {port_name net} {
     set block [ord::get_db_block]
     set port [$block findBTerm $port_name]
-    set old [$port getNet]
-    $port disconnect
-    $port connect $net
+    set port_net [$port getNet]
+    set buffer ""
+    if {$port_net ne "NULL"} {
+        foreach iterm [$port_net getITerms] {
+            if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set buffer [$iterm getInst]
+            }
+        }
+    }
+    if {$buffer ne ""} {
+        set input [$buffer findITerm A]
+        set old [$input getNet]
+        $input disconnect
+        $input connect $net
+    } else {
+        set old $port_net
+        if {$old ne "NULL"} {
+            $port disconnect
+        }
+        set stem [regsub -all {[][]} $port_name _]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "${stem}buffer"]
+        set port_net [odb::dbNet_create $block "${stem}net"]
+        $port connect $port_net
+        [$buffer findITerm Y] connect $port_net
+        [$buffer findITerm A] connect $net
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
+            }
+        }
+    }
     if {$old eq "NULL" || [llength [$old getBTerms]] > 0} return
     set readers 0
     set ties {}

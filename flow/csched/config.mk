@@ -7,16 +7,16 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/csched.sdc
 export CSCHED_SDC = $(SDC_FILE)
 
 # Libraries: slow corner, RVT for flops and clock buffers, LVT for speed.
-# The slices come as views of the placed slice.
-SLICE_VIEWS = $(PROJECT_DIR)/build/flow/csched_slice/abstract
+# The slices come as views of the routed slice.
+SLICE_VIEWS = $(PROJECT_DIR)/build/flow/csched_slice/views
+SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
+            $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
                          $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
                          $(SLICE_VIEWS)/csched_slice.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
-                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
-                         $(SLICE_VIEWS)/csched_slice_slow.lib
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(SLICE_VIEWS)/csched_slice_slow.lib
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/common/parasitics.tcl
 
 # Floorplan
@@ -41,3 +41,25 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/csched/regions.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/common/dont_use.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/csched/scan_chains.tcl
+
+# Corners: the slow one for setup, the fast one for hold, each with the
+# slice's own view. The SRAM views are typical only and stand in both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_VIEWS)/csched_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_VIEWS)/csched_slice_fast.lib
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# Clock tree. The tree builder aims the top's leaves at the slices'
+# insertion delay, which their views carry. The SRAM clock pins leave the
+# net while the tree is built and then get a leaf buffer each, and timing is
+# repaired in the hook against the built tree.
+export SRAM_MASTERS = fakeram7_128x64 fakeregfile_64x64
+export PRE_CTS_TCL = $(FLOW_DIR)/common/cts_detach.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/common/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -repair_clock_nets -max_skew 25
+
+# Stream: the slices' own GDS goes in, and the fakerams have no layout.
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/csched_slice/final/final.gds
+export GDS_ALLOW_EMPTY = fake.*

@@ -1,6 +1,7 @@
-# Slice columns, west to east: state SRAM, walker column, link SRAM stack,
-# second column, state SRAM. Every SRAM has its pins on one vertical edge,
-# which faces the column next to it.
+# Slice columns, west to east: state SRAM, data column, state SRAM, walker
+# column, link SRAM stack. Every SRAM has its pins on one vertical edge. The
+# two state SRAMs face the data column, and the link SRAMs face the walker
+# column, so the record values never cross an SRAM.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -33,20 +34,21 @@ set link_height [expr {double([[[lindex $link_srams 0] getMaster] getHeight]) / 
 # the M4 pins room for hold buffers right beside them.
 set keepout 1.08
 
-# The walker column takes 55% of the logic width, because it holds the pop
-# walker, the bank steering and the free-record bitmap.
+# The data column holds only the record values on their way in and out
+# (about a tenth of the cells), and the walker column the rest: the pop
+# walker, the bank steering, the free-record bitmap and the per-ID table.
 set logic_width [expr {$core_right - $core_left - 2 * $state_width - $link_width - 6 * $keepout}]
-set walker_width [expr {0.55 * $logic_width}]
+set data_width [expr {0.25 * $logic_width}]
 set site 0.054
-set walker_width [expr {round($walker_width / $site) * $site}]
+set data_width [expr {round($data_width / $site) * $site}]
 
 set west_state_x [expr {$core_left + $keepout}]
-set walker_left [expr {$west_state_x + $state_width + $keepout}]
-set walker_right [expr {$walker_left + $walker_width}]
-set link_x [expr {$walker_right + $keepout}]
-set second_left [expr {$link_x + $link_width + $keepout}]
-set east_state_x [expr {$core_right - $keepout - $state_width}]
-set second_right [expr {$east_state_x - $keepout}]
+set data_left [expr {$west_state_x + $state_width + $keepout}]
+set data_right [expr {$data_left + $data_width}]
+set east_state_x [expr {$data_right + $keepout}]
+set walker_left [expr {$east_state_x + $state_width + $keepout}]
+set link_x [expr {$core_right - $keepout - $link_width}]
+set walker_right [expr {$link_x - $keepout}]
 
 # SRAMs centred in the rows, on the row grid
 set row 0.27

@@ -37,3 +37,21 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/csched_slice/scan_chains.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/common/dont_use.tcl
+
+# Corners: the slow one for setup, the fast one for hold. The SRAM views
+# are typical only and stand in both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# Clock tree. The SRAM clock pins leave the net while the tree is built and
+# then get a leaf buffer each, fed like the nearest register leaf. Timing is
+# repaired in the hook, after the constraints are read again against the
+# built tree.
+export SRAM_MASTERS = fakeram_256x128 fakeram7_256x32
+export PRE_CTS_TCL = $(FLOW_DIR)/common/cts_detach.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/common/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -repair_clock_nets -max_skew 25

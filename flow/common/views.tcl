@@ -1,4 +1,4 @@
-# Timing view and LEF of a placed block, one corner per session
+# Timing view and LEF of a routed block, one corner per session
 foreach lib $::env(LIBS) {
     read_liberty $lib
 }
@@ -8,12 +8,13 @@ read_db $::env(DB)
 # would be counted into every arc.
 set ::env(CSCHED_ABSTRACT) 1
 read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/common/parasitics.tcl
-estimate_parasitics -placement
+read_spef $::env(SPEF)
 
-# The timing model carries the tree's insertion delay, not a source latency.
+# The view carries the tree's insertion delay, not a source latency.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name [file rootname [file tail $::env(VIEW)]] $::env(VIEW)
-if {[info exists ::env(LEF)]} {
+if {$::env(LEF) ne ""} {
     write_abstract_lef -bloat_occupied_layers $::env(LEF)
 }
