@@ -7,10 +7,8 @@ CI_JOBS := 4
 CI_CHECKS := lock,design,bench,mutants
 CI_STEPS := signoff-slice signoff-top place-slice equivalence-slice early-slice early-top check-floorplan check-latency
 
-# The placed top needs the slice's LEF where signoff/csched.toml names it,
-# and the flow does not write one there yet, so the top is judged on its
-# synthesized netlist.
-CI_EARLY_TOP := $(BUILD)/csched/synth/synth.v
+# The top is judged on its placed DEF, which needs the routed slice's views.
+CI_EARLY_TOP := $(BUILD)/csched/place.def
 
 # Partial sign-off: $(call signoff_step,config,out folder,options)
 signoff_step = mkdir -p $(CI_DIR) && \
