@@ -185,3 +185,30 @@ the result, with the fix that the specification (:doc:`plan`) now carries.
 C1 and C2 are two further faults that the plan held, fixed in the
 specification in the same way. Runs marked planned are not built yet, and
 "passing" means that the run passes in the testbench on the RTL.
+
+Changes after the review
+------------------------
+
+One change to the plan's floorplan came from layout, not from the review. It
+has not yet had a review by people outside the work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 25
+
+   * -
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - With the link SRAM stack in the middle of the slice, between the
+       walker's column and the second state SRAM, about 490 nets crossed the
+       stack and the slice's global route overflowed (204%, 571 nets over 216
+       tracks).
+     - serious
+     - The link stack stands at the slice's east edge facing the walker's
+       column, and both state SRAMs face a data column to the west. The link
+       loop still sees only the two link SRAMs.
+     - run S1 (no overflow, no routing violation), and the link loop's
+       sign-off setup slack at the slice

@@ -460,14 +460,25 @@ figure to watch in the first global route.
 Inside a slice
 ~~~~~~~~~~~~~~
 
-Each fakeram has all its pins on one vertical edge, on M4. A logic column can
-therefore face one stack of macros on each side, at most about 88 um tall. The
-two link SRAMs stack (84 um) on one side of the walker's column, and a state
-SRAM stands on its other side. The second state SRAM faces a second column,
-and its address, which is registered, takes the detour. The walker's column
-holds the pop walker, the bank steering and the free-record bitmap. Push pins
-are on the slice's north edge, pop pins on its south or west edge, ``scan_in``
-on its east edge and ``scan_out`` on its west edge.
+Each fakeram has all its pins on one vertical edge, on M4, so a logic column
+can face one stack of macros on each side, at most about 88 um tall. From west
+to east the slice holds state SRAM 0 (mirrored, pins to the east), a data
+column, state SRAM 1 (pins to the west), the walker's column, and the two link
+SRAMs stacked at the east edge with their pins facing the walker. Both state
+SRAMs face the data column, where the records' values enter and leave, and
+their addresses, which are registered, cross from the walker's column. The
+walker's column holds the pop walker, the bank steering and the free-record
+bitmap next to the link SRAMs, which keeps the link loop short.
+
+The first layout had the link stack in the middle of the slice, between the
+walker's column and the second state SRAM. About 490 nets had to cross that
+stack, and global routing overflowed (204% at the worst spot, 571 nets where
+216 tracks fit). With the stack at the east edge the slice routes with no
+overflow (run S1 in ``runs/``).
+
+Push pins are on the slice's north edge, with the 128 value bits over the data
+column, and pop pins on its south edge. ``scan_in`` enters on the east edge and
+``scan_out`` leaves on the west edge.
 
 Pins and layers
 ~~~~~~~~~~~~~~~
