@@ -190,7 +190,7 @@ Changes after the review
 ------------------------
 
 One change to the plan's floorplan came from layout, not from the review. It
-has not yet had a review by people outside the work.
+has not been through an independent review yet.
 
 .. list-table::
    :header-rows: 1
