@@ -210,5 +210,5 @@ has not been through an independent review yet.
      - The link stack stands at the slice's east edge facing the walker's
        column, and both state SRAMs face a data column to the west. The link
        loop still sees only the two link SRAMs.
-     - run S1 (no overflow, no routing violation), and the link loop's
+     - runs S2 to S4 (no overflow, no routing violation), and the link loop's
        sign-off setup slack at the slice

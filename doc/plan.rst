@@ -474,7 +474,7 @@ The first layout had the link stack in the middle of the slice, between the
 walker's column and the second state SRAM. About 490 nets had to cross that
 stack, and global routing overflowed (204% at the worst spot, 571 nets where
 216 tracks fit). With the stack at the east edge the slice routes with no
-overflow (run S1 in ``runs/``).
+overflow (runs S2 to S4 in ``runs/``).
 
 Push pins are on the slice's north edge, with the 128 value bits over the data
 column, and pop pins on its south edge. ``scan_in`` enters on the east edge and
