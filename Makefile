@@ -199,3 +199,4 @@ check-floorplan: $(BUILD)/csched_slice/place.def $(BUILD)/csched/place.def
 	[ $$status -eq 0 ] || exit $$status; done
 
 include ci.mk
+include checks.mk

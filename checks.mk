@@ -1,0 +1,83 @@
+# Checks of our own, beside the sign-off command: make check-reset,
+# check-scan-slice and check-slvt
+
+include tools/simulation.mk
+
+CHECKS_DIR := $(PROJECT_DIR)/build/checks
+CHECK_THREADS := 4
+
+.PHONY: check-reset check-scan-slice check-slvt
+check-reset check-scan-slice check-slvt: THREADS := $(CHECK_THREADS)
+
+# Reset, four-state RTL simulation of the top
+RESET_DIR := $(CHECKS_DIR)/reset
+RESET_SOURCES ?= $(wildcard $(PROJECT_DIR)/rtl/*.v) $(wildcard $(PROJECT_DIR)/models/*.v)
+
+check-reset:
+	rm -rf $(RESET_DIR)
+	mkdir -p $(RESET_DIR)
+	test -n "$(filter %/csched.v,$(RESET_SOURCES))"
+	realpath -e $(RESET_SOURCES) $(PROJECT_DIR)/tests/reset/csched_reset_tb.sv > $(RESET_DIR)/files.f
+	$(call run_sim,csched_reset_tb,$(RESET_DIR)/files.f,$(RESET_DIR)); \
+	status=$$?; grep -E '^(RESET|ERROR|FATAL)' $(RESET_DIR)/run.log | head -20; \
+	echo "check-reset: exit $$status"; [ $$status -eq 0 ]
+	grep -q '^RESET PASS' $(RESET_DIR)/run.log
+
+# Scan shift through the routed slice
+SCAN_DIR := $(CHECKS_DIR)/scan
+SCAN_FINAL := $(BUILD)/csched_slice/final/final.v
+SCAN_NETLIST ?= $(SCAN_FINAL)
+SCAN_CYCLES := 2048
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+SCAN_MODELS := $(PROJECT_DIR)/models/fakeram_256x128.v $(PROJECT_DIR)/models/fakeram7_256x32.v
+
+check-scan-slice:
+	rm -rf $(SCAN_DIR)
+	mkdir -p $(SCAN_DIR)/cells
+
+# The routed slice's netlist, or one written from its final database
+	if [ -f $(SCAN_NETLIST) ]; then cp $(SCAN_NETLIST) $(SCAN_DIR)/netlist.v; \
+	elif [ "$(SCAN_NETLIST)" = "$(SCAN_FINAL)" ]; then \
+	DB=$(csched_slice_RESULTS)/6_final.odb NETLIST=$(SCAN_DIR)/netlist.v \
+	$(call run_layout_script,$(FLOW_DIR)/common/write_netlist.tcl,$(SCAN_DIR)/netlist.log); \
+	else echo "check-scan-slice: no netlist $(SCAN_NETLIST)"; exit 1; fi
+
+# The kit's models are RVT only, so the LVT and SLVT names are copies. Flops
+# and latches get 20 ps from clock to output, because with zero-delay clock
+# buffers a flop deeper in the tree takes its neighbour's new value.
+	for group in AO INVBUF OA SIMPLE SEQ; do \
+	source=$$(ls $(CELL_MODELS)/asap7sc7p5t_$${group}_RVT_TT_*.v) || exit 1; \
+	for vt in R L SL; do \
+	sed -E -e "s/^(module [A-Za-z0-9]+_ASAP7_75t)_R\b/\1_$$vt/" \
+		-e 's/^\tbuf \((QN?), (int_fwire_IQN?)\);/\tassign #0.02 \1 = \2;/' \
+		$$source > $(SCAN_DIR)/cells/$${group}_$${vt}VT.v || exit 1; \
+	done; done
+	[ $$(grep -c 'assign #0.02' $(SCAN_DIR)/cells/SEQ_RVT.v) -gt 20 ]
+
+	cd $(SCAN_DIR) && timeout 1800 verilator --binary --timing --x-initial unique --x-assign unique \
+		-j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
+		--top-module csched_slice_scan_tb $(PROJECT_DIR)/tests/scan/csched_slice_scan_tb.sv \
+		netlist.v $(SCAN_MODELS) cells/*.v -o scan_sim > build.log 2>&1
+	cd $(SCAN_DIR) && timeout 600 ./obj_dir/scan_sim +verilator+rand+reset+2 +verilator+seed+1 \
+		+cycles=$(SCAN_CYCLES) +trace=scan_trace.txt > run.log 2>&1
+	grep -q '^SCAN TRACE $(SCAN_CYCLES) cycles' $(SCAN_DIR)/run.log
+	python3 $(PROJECT_DIR)/scripts/check_scan.py --netlist $(SCAN_DIR)/netlist.v \
+		--trace $(SCAN_DIR)/scan_trace.txt | tee $(SCAN_DIR)/check.log; \
+	[ $${PIPESTATUS[0]} -eq 0 ]
+
+# SLVT share of four slices and the top. The top is read from its final
+# netlist, or from its placed database until it has one.
+SLVT_DIR := $(CHECKS_DIR)/slvt
+SLVT_SLICE_NETLIST ?= $(BUILD)/csched_slice/final/final.v
+SLVT_TOP_FINAL := $(BUILD)/csched/final/final.v
+
+check-slvt:
+	rm -rf $(SLVT_DIR)
+	mkdir -p $(SLVT_DIR)
+	if [ -f $(SLVT_TOP_FINAL) ]; then top=$(SLVT_TOP_FINAL); echo "top: final netlist"; \
+	else DB=$(csched_RESULTS)/3_6_place_repair_timing.odb NETLIST=$(SLVT_DIR)/csched_place.v \
+	$(call run_layout_script,$(FLOW_DIR)/common/write_netlist.tcl,$(SLVT_DIR)/netlist.log) || exit 1; \
+	top=$(SLVT_DIR)/csched_place.v; echo "top: placed netlist, as it has no final one"; fi; \
+	python3 $(PROJECT_DIR)/scripts/check_slvt.py --level csched_slice:4:$(SLVT_SLICE_NETLIST) \
+		--level csched:1:$$top | tee $(SLVT_DIR)/check.log; \
+	[ $${PIPESTATUS[0]} -eq 0 ]
