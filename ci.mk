@@ -5,7 +5,7 @@ include tools/equivalence.mk
 CI_DIR := $(PROJECT_DIR)/build/ci
 CI_JOBS := 4
 CI_CHECKS := lock,design,bench,mutants
-CI_STEPS := signoff-slice signoff-top place-slice equivalence-slice early-slice early-top check-floorplan check-latency
+CI_STEPS := signoff-slice signoff-top place-slice equivalence-slice early-slice early-top check-floorplan check-latency check-reset
 
 # The top is judged on its placed DEF, which needs the routed slice's views.
 CI_EARLY_TOP := $(BUILD)/csched/place.def
@@ -73,3 +73,5 @@ check-latency:
 	grep -q '^LATENCY PASS' $(LATENCY_DIR)/run.log
 
 ci-check-latency: check-latency
+
+ci-check-reset: check-reset
