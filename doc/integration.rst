@@ -1,0 +1,86 @@
+Integration notes
+=================
+
+The scheduler is handed to GPU integration as one hard block, ``csched``, with
+four copies of the hardened slice ``csched_slice`` inside it. This page gives
+what the integration needs beyond the ports and registers of
+:doc:`interface`. Figures name the run in ``runs/`` that made them.
+
+Placement in the GPU
+--------------------
+
+The block is a strip between the SIMD array to the north and the ray-traversal
+unit to the south. Suspend ports enter on the north edge, port 0 westmost,
+spread over the whole edge, with ``clk`` and ``rst_n`` in the middle. The
+launch port leaves on the west edge. AHB-Lite, TAP and scan pins are on the
+east edge. Signals use M1 to M7 and the block's pins are on M4 to M7. M8 and M9
+carry only power, in a mesh under bumps at a 50 um pitch, VDD and VSS
+alternating.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline
+     - Run
+   * - ``csched_slice``
+     - 113.4 x 91.8 um
+     - SO2
+   * - ``csched``
+     - 567.4 x 109.1 um (placed, not routed)
+     - P1
+
+Clocks and resets
+-----------------
+
+``clk``, ``hclk`` and ``tck`` are asynchronous to each other. ``clk`` must run
+while ``rst_n`` is low, because the core reset is synchronized on both edges
+and acts at the third ``clk`` edge. ``hresetn`` must be released in step with
+``hclk``, as an AHB system does, because the bus interface uses it directly.
+``trst_n`` acts at once, with or without ``tck``. Port budgets against these
+clocks are those of the specification: 530 ps on the suspend ports, 470 ps on
+the launch port, 1,000 ps on AHB-Lite and 40% of the period on the TAP and scan
+pins, with a ``BUFx4_ASAP7_75t_R`` driver and 5 fF on every port.
+
+Test pins
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Use
+   * - ``test_mode``
+     - 1 in shift and capture, 0 in normal operation and memory BIST
+   * - ``scan_en``
+     - 1 to shift, timed at 10 ns in shift mode with a 4 ns budget
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - eight scan chains, one per bit, shifted at 10 ns with ``clk`` and
+       ``hclk`` in phase
+   * - ``tck``, ``trst_n``, ``tap_tdi``, ``tap_tms``, ``tap_tdo``
+     - IEEE 1149.1 TAP, also for memory BIST (see :doc:`interface`)
+
+Chain ``k`` enters at ``scan_in[k]`` on the east edge and passes slices 3, 2,
+1 and 0, one segment of 305 flops each, then the top's ``clk`` flops of the
+west region and the north channel, and ends with a share of the ``hclk`` flops
+in the east strip, the last of which drives ``scan_out[k]`` next to its pin. A
+lockup latch stands at each slice's exit and where the chain passes from the
+``clk`` flops to the ``hclk`` flops. The stitching of run P1 gave 440 or 441
+``clk`` flops and 12 or 13 ``hclk`` flops at the top, so every chain holds
+about 1,674 flops, within 0.12% of each other. ASAP7's scan flop has only an
+inverted output, so a chain inverts at every flop whose scan input takes the
+previous flop's ``QN``; the scan shift check counts those inversions from the
+netlist. The TAP's registers are not on the chains.
+
+The slice's eight chains were shifted through its routed netlist in
+simulation (``make check-scan-slice``). The top's chains have not been
+simulated, because the top is not routed yet.
+
+Hand-off views
+--------------
+
+The slice's GDS and DEF come from ``make final-slice``, and its LEF and its
+slow, typical and fast Liberty views from ``make views-slice``, each corner
+written in a session of its own. The sign-off run writes the slice's final
+netlist and its extracted parasitics. The top's views, and a single make
+target that collects every hand-off view, are not built yet.
