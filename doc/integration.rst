@@ -14,9 +14,8 @@ unit to the south. Suspend ports enter on the north edge, port 0 westmost,
 spread over the whole edge, with ``clk`` and ``rst_n`` in the middle. The
 launch port leaves on the west edge. AHB-Lite, TAP and scan pins are on the
 east edge. Signals use M1 to M7. The north pins are on M5 and the east and
-west pins on M4. M8 and M9
-carry only power, in a mesh under bumps at a 50 um pitch, VDD and VSS
-alternating.
+west pins on M4. M8 and M9 carry only power, in a mesh under bumps at a 50 um
+pitch, VDD and VSS alternating.
 
 .. list-table::
    :header-rows: 1
