@@ -190,7 +190,12 @@ Changes after the review
 ------------------------
 
 One change to the plan's floorplan came from layout, not from the review. It
-has not been through an independent review yet.
+was then given to a reviewer who had no part in it, with only the requirements
+and the specification. The review worked the link loop, the state SRAMs' paths
+one cycle behind, the pin edges, the scan path, the grid and the port timing
+through the new positions and found no serious fault. Its one minor finding,
+that the overflow figures quoted here did not say which router figure was
+which, is fixed in the wording below.
 
 .. list-table::
    :header-rows: 1
@@ -203,12 +208,12 @@ has not been through an independent review yet.
      - Covered by
    * - F1
      - With the link SRAM stack in the middle of the slice, between the
-       walker's column and the second state SRAM, about 490 nets crossed the
-       stack and the slice's global route overflowed (204%, 571 nets over 216
-       tracks).
+       walker's column and the second state SRAM, the slice's global route
+       overflowed: 571 nets had to cross x = 55.9 um through the stack where
+       216 tracks were free, and the worst global cell reached 204%.
      - serious
      - The link stack stands at the slice's east edge facing the walker's
        column, and both state SRAMs face a data column to the west. The link
        loop still sees only the two link SRAMs.
-     - runs S2 to S4 (no overflow, no routing violation), and the link loop's
-       sign-off setup slack at the slice
+     - runs S2 to S4 (no overflow, no routing violation); link loop +417 ps
+       at SS after routing (S4); sign-off SO2 passed

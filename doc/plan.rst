@@ -471,10 +471,13 @@ walker's column holds the pop walker, the bank steering and the free-record
 bitmap next to the link SRAMs, which keeps the link loop short.
 
 The first layout had the link stack in the middle of the slice, between the
-walker's column and the second state SRAM. About 490 nets had to cross that
-stack, and global routing overflowed (204% at the worst spot, 571 nets where
-216 tracks fit). With the stack at the east edge the slice routes with no
-overflow (runs S2 to S4 in ``runs/``).
+walker's column and the second state SRAM, and global routing overflowed. The
+router reported 571 nets that had to cross the line x = 55.9 um through the
+stack, where 216 tracks were free, and a worst global cell at 204% of its
+capacity. Most of those nets were the state SRAMs' write and read data and the
+BIST compare data. With the stack at the east edge the slice routes with no
+overflow (runs S2 to S4 in ``runs/``), and the link loop keeps +417 ps of setup
+slack at SS after routing (run S4, timed with the sign-off's parasitics).
 
 Push pins are on the slice's north edge, with the 128 value bits over the data
 column, and pop pins on its south edge. ``scan_in`` enters on the east edge and
