@@ -190,12 +190,12 @@ Changes after the review
 ------------------------
 
 One change to the plan's floorplan came from layout, not from the review. It
-was then given to a reviewer who had no part in it, with only the requirements
-and the specification. The review worked the link loop, the state SRAMs' paths
-one cycle behind, the pin edges, the scan path, the grid and the port timing
-through the new positions and found no serious fault. Its one minor finding,
-that the overflow figures quoted here did not say which router figure was
-which, is fixed in the wording below.
+was then reviewed independently, from the requirements and the specification
+alone. The review worked the link loop, the state SRAMs' paths one cycle
+behind, the pin edges, the scan path, the grid and the port timing through the
+new positions and found no serious fault. Its one minor finding, that the
+overflow figures quoted here did not say which router figure was which, is
+fixed in the wording below.
 
 .. list-table::
    :header-rows: 1
