@@ -40,12 +40,27 @@ routing only:
      - 19.44
      - routes
 
+The channels are not full of cells. In the placed top of T1 the north channel
+(8.64 um by the strip's length, about 4,900 um2) holds 1,157 um2 of cells, a
+quarter of its area: 140 um2 for each suspend port, 59 um2 for each tap and the
+rest in repeaters. The south channel holds 1,300 um2, mostly repeaters and the
+launch-bus stages. The demand is wires. Over the slices the top may use only
+M6 for horizontal wires (M1 to M5 belong to the slices, M7 is vertical and M8
+and M9 carry power), which gives about 1,430 tracks at the 64 nm pitch, less
+the straps. The channels add M2 and M4 tracks, about 480 and 360 across the two
+8.64 um channels. Against that, 1,588 nets cross the channel between slices 0
+and 1: the four broadcast suspend buses (604 wires), which every tap needs, the
+launch buses of slices 1 to 3 heading west (about 480), and the control, BIST
+and scan wires.
+
 The specification allows 10 um, so wider channels are not a fix. What fills
 the north channel is the four suspend ports' skid buffers and the four taps'
 arbiters and 144-bit data muxes; the south channel takes the launch buses'
-stage registers. The next step is to move that logic out of the channels, for
-example the tap into each slice, where it reads the four port heads directly,
-and to judge it at global route.
+stage registers. The next step is to lower the horizontal demand or raise the
+M6 supply across the slices: for example taps inside the slices, so that each
+slice takes the four port buses on its own pins and the channel keeps only the
+skid buffers, and fewer M6 straps over the slices. Each is to be judged at
+global route.
 
 Clock tree
 ----------
