@@ -185,6 +185,11 @@ grt-slice: $(BUILD)/csched_slice/grt.def
 route-slice: $(BUILD)/csched_slice/route.def
 final-slice: $(BUILD)/csched_slice/final/final.gds
 views-slice: $(SLICE_VIEWS)/csched_slice.lef
+
+# Hand-off of the slice: GDS, DEF, netlist, SPEF and SDC in final/, LEF and
+# Liberty views in views/
+.PHONY: handoff-slice
+handoff-slice: final-slice views-slice
 cts-top: $(BUILD)/csched/cts.def
 grt-top: $(BUILD)/csched/grt.def
 route-top: $(BUILD)/csched/route.def

@@ -79,8 +79,9 @@ simulated, because the top is not routed yet.
 Hand-off views
 --------------
 
-The slice's GDS and DEF come from ``make final-slice``, and its LEF and its
-slow, typical and fast Liberty views from ``make views-slice``, each corner
-written in a session of its own. The sign-off run writes the slice's final
-netlist and its extracted parasitics. The top's views, and a single make
-target that collects every hand-off view, are not built yet.
+``make handoff-slice`` builds the slice's hand-off views. Its GDS, DEF,
+netlist, SPEF and SDC land in ``build/flow/csched_slice/final/``, and its LEF
+and its slow, typical and fast Liberty views in
+``build/flow/csched_slice/views/``, each corner written in a session of its
+own. The top's views and its hand-off target are not built yet, because the
+top is not routed.
