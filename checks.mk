@@ -1,13 +1,13 @@
 # Checks of our own, beside the sign-off command: make check-reset,
-# check-scan-slice and check-slvt
+# check-scan-slice, check-slvt and check-shift-power
 
 include tools/simulation.mk
 
 CHECKS_DIR := $(PROJECT_DIR)/build/checks
 CHECK_THREADS := 4
 
-.PHONY: check-reset check-scan-slice check-slvt
-check-reset check-scan-slice check-slvt: THREADS := $(CHECK_THREADS)
+.PHONY: check-reset check-scan-slice check-slvt check-shift-power
+check-reset check-scan-slice check-slvt check-shift-power: THREADS := $(CHECK_THREADS)
 
 # Reset, four-state RTL simulation of the top
 RESET_DIR := $(CHECKS_DIR)/reset
@@ -80,4 +80,56 @@ check-slvt:
 	top=$(SLVT_DIR)/csched_place.v; echo "top: placed netlist, as it has no final one"; fi; \
 	python3 $(PROJECT_DIR)/scripts/check_slvt.py --level csched_slice:4:$(SLVT_SLICE_NETLIST) \
 		--level csched:1:$$top | tee $(SLVT_DIR)/check.log; \
+	[ $${PIPESTATUS[0]} -eq 0 ]
+
+# Scan-shift power of the routed slice against the functional power of its
+# sign-off, at the sign-off's corner and with its parasitics
+SHIFT_DIR := $(PROJECT_DIR)/build/shift_power
+SHIFT_SIGNOFF := $(PROJECT_DIR)/build/signoff/csched_slice
+SHIFT_DEF := $(BUILD)/csched_slice/final/final.def
+SHIFT_SPEF := $(firstword $(wildcard $(SHIFT_SIGNOFF)/parasitics/TT.spef) $(csched_slice_RESULTS)/6_final.spef)
+SHIFT_FROM := 320
+SHIFT_CYCLES := 1344
+SHIFT_FUNCTIONAL_MW ?=
+
+check-shift-power:
+	rm -rf $(SHIFT_DIR)
+	mkdir -p $(SHIFT_DIR)/sim $(SHIFT_DIR)/power
+	test -f $(SHIFT_DEF)
+	test -f $(SHIFT_SPEF)
+
+# The scan check first proves that the chains shift, in a folder of our own,
+# and leaves the netlist and cell models for the traced build.
+	$(MAKE) --no-print-directory check-scan-slice SCAN_DIR=$(SHIFT_DIR)/scan
+
+# Activity over a window of steady shift, after the 305-flop chains have
+# filled with the bench's streams
+	cd $(SHIFT_DIR)/sim && timeout 1800 verilator --binary --timing --x-initial unique --x-assign unique \
+		--trace --trace-underscore -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
+		--top-module csched_slice_scan_tb $(PROJECT_DIR)/tests/scan/csched_slice_scan_tb.sv \
+		../scan/netlist.v $(SCAN_MODELS) ../scan/cells/*.v -o shift_sim > build.log 2>&1
+	cd $(SHIFT_DIR)/sim && timeout 600 ./obj_dir/shift_sim +verilator+rand+reset+2 +verilator+seed+1 \
+		+cycles=$(SHIFT_CYCLES) +trace=scan_trace.txt +activity=shift.vcd +activity_from=$(SHIFT_FROM) > run.log 2>&1
+	grep -q '^SCAN ACTIVITY' $(SHIFT_DIR)/sim/run.log
+	grep -q '^SCAN TRACE $(SHIFT_CYCLES) cycles' $(SHIFT_DIR)/sim/run.log
+
+# The SRAMs' read arcs become combinational in our copy of their Liberty, as
+# in the sign-off's power run. As clocked arcs they would make the reader drop
+# the activity of every net that an SRAM drives.
+	for lib in $(SLICE_MACRO_LIBS); do \
+	sed 's/timing_type : rising_edge;/timing_type : combinational;/' $$lib > $(SHIFT_DIR)/power/$$(basename $$lib) || exit 1; \
+	grep -q 'timing_type : combinational;' $(SHIFT_DIR)/power/$$(basename $$lib) || exit 1; \
+	done
+
+	cd $(SHIFT_DIR)/power && SIGNOFF_MODE=shift SDC=$(PROJECT_DIR)/constraints/csched_slice.sdc \
+		LEFS="$(CELL_LEFS) $(SLICE_MACRO_LEFS)" \
+		LIBS="$(TYPICAL_LIBS) $(addprefix $(SHIFT_DIR)/power/,$(notdir $(SLICE_MACRO_LIBS)))" \
+		DEF=$(SHIFT_DEF) SPEF=$(SHIFT_SPEF) SCOPE=csched_slice_scan_tb/dut \
+		ACTIVITY=$(SHIFT_DIR)/sim/shift.vcd OUT=$(SHIFT_DIR)/power \
+		timeout 1800 openroad -threads $(CHECK_THREADS) -no_splash -exit $(PROJECT_DIR)/scripts/shift_power.tcl > power.log 2>&1
+
+	python3 $(PROJECT_DIR)/scripts/check_shift_power.py --report $(SHIFT_SIGNOFF)/report.json \
+		--corner TT --log $(SHIFT_DIR)/power/power.log --power $(SHIFT_DIR)/power/power.rpt \
+		--trace $(SHIFT_DIR)/sim/scan_trace.txt --from-cycle $(SHIFT_FROM) --period-ns 10 \
+		$(if $(SHIFT_FUNCTIONAL_MW),--functional-mw $(SHIFT_FUNCTIONAL_MW)) | tee $(SHIFT_DIR)/check.log; \
 	[ $${PIPESTATUS[0]} -eq 0 ]

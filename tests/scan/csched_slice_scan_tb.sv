@@ -9,6 +9,11 @@ module csched_slice_scan_tb;
     int cycles = 2048;
     string trace_file = "scan_trace.txt";
 
+    // Activity dump for the shift power check, from cycle activity_from to
+    // the end of the run
+    string activity_file = "";
+    int activity_from = 0;
+
     // 100 MHz shift clock
     logic clk = 1'b0;
     always #5.0 clk = ~clk;
@@ -53,6 +58,8 @@ module csched_slice_scan_tb;
 
         void'($value$plusargs("cycles=%d", cycles));
         void'($value$plusargs("trace=%s", trace_file));
+        void'($value$plusargs("activity=%s", activity_file));
+        void'($value$plusargs("activity_from=%d", activity_from));
         trace = $fopen(trace_file, "w");
         if (trace == 0) $fatal(1, "SCAN cannot write %s", trace_file);
 
@@ -68,6 +75,11 @@ module csched_slice_scan_tb;
 
             @(negedge clk);
             #1;
+            if (activity_file != "" && cycle == activity_from) begin
+                $dumpfile(activity_file);
+                $dumpvars(0, dut);
+                $display("SCAN ACTIVITY from %0t", $realtime);
+            end
             ends = scan_out;
             for (int chain = 0; chain < CHAINS; chain++) begin
                 scan_in[chain] = lfsr[chain][0];

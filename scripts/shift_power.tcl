@@ -1,0 +1,56 @@
+# Power of a routed block from a simulation's activity
+foreach lef $::env(LEFS) {
+    read_lef $lef
+}
+foreach lib $::env(LIBS) {
+    read_liberty $lib
+}
+read_def $::env(DEF)
+
+# The SPEF names its own divider, and the design's names hold dots.
+sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(SPEF)] 1]
+read_spef $::env(SPEF)
+sta::set_path_divider /
+
+# The mode's own constraints give the clock and the ports' drivers and loads.
+read_sdc $::env(SDC)
+
+read_vcd -scope $::env(SCOPE) $::env(ACTIVITY)
+
+# The reader needs a clock, but the power is summed without one, as in the
+# sign-off's run, so that clock pins keep their simulated activity.
+delete_clock [all_clocks]
+
+# Activity origins, counted over the pins that the power sums
+array set origins {}
+set left [open $::env(OUT)/unannotated.txt w]
+foreach inst [get_cells *] {
+    if {[$inst liberty_cell] eq "NULL"} continue
+    foreach pin [get_pins -quiet -of_objects $inst] {
+        if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} continue
+        set origin [lindex [get_property $pin activity] 2]
+        incr origins($origin)
+        if {$origin ne "vcd"} {
+            puts $left "[get_full_name $pin] $origin"
+        }
+    }
+}
+close $left
+foreach origin [lsort [array names origins]] {
+    puts "ORIGIN $origin $origins($origin)"
+}
+
+# Scan inputs, for the window's length to be checked against the bench's trace
+foreach port [get_ports scan_in*] {
+    puts "PORT [get_full_name $port] [get_property $port activity]"
+}
+
+# SRAMs, with the activity of their chip enables
+foreach inst [get_cells -filter "ref_name =~ fakeram*"] {
+    set enable [get_pins [get_full_name $inst]/ce_in]
+    puts "MACRO [get_full_name $inst] [get_property $inst ref_name] [get_property $enable activity]"
+}
+
+report_power -digits 6 > $::env(OUT)/power.rpt
+report_power -instances [get_cells -filter "ref_name =~ fakeram*"] -digits 6 > $::env(OUT)/macros.rpt
+puts "POWER DONE"
