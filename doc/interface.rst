@@ -248,6 +248,32 @@ a descriptor write has completed on the bus carries the new value. A wave whose
 first beat appeared before the write's address phase carries the old value. In
 between, either value may appear, but the same one on every beat.
 
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Oldest records of several ports aimed at one slice in one cycle
+     - a round-robin arbiter of that slice takes one; the order between ports
+       is free, and each port keeps its own order
+   * - A record for an ID in the cycle its list is closed or taken
+     - the record starts the ID's next list
+   * - A push and a pop in one slice in one cycle
+     - both proceed; the push always finds a free record in the bank that the
+       pop does not read, so neither waits
+   * - Records of several slices arriving at the launch queue in one cycle
+     - each goes to its own lane group; no slice ever waits for another
+   * - An AHB descriptor access and a launcher read of the table
+     - the launcher's read goes first and the AHB access waits; the value
+       carried by a wave follows the rule in Launch port
+   * - A memory BIST start and traffic
+     - the start is refused unless CTRL.enable is 0 and STATUS.busy is 0
+   * - A flush and records arriving for a marked list
+     - the records leave with the marked list, as in Waves
+
 Registers
 ---------
 
