@@ -89,3 +89,9 @@ min = 4.0
 [[goal]]
 figure = "bench_beats_per_full_wave"
 max = 8.0
+
+# Outline at RTL freeze: four slices at 53% utilization, channels of at most
+# 10 um, and the west region (648.2 x 110.2 um, 71,407 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 72000

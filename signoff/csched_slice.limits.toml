@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+# Outline at RTL freeze: 53% utilization (115.6 x 91.8 um, 10,608 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 10700
