@@ -188,27 +188,6 @@ route-slice: $(BUILD)/csched_slice/route.def
 final-slice: $(BUILD)/csched_slice/final/final.gds
 views-slice: $(SLICE_VIEWS)/csched_slice.lef
 
-# Top views for GPU integration, from the routed top, one corner a session.
-# The slices stand in them by their own views of the same corner.
-TOP_VIEWS := $(BUILD)/csched/views
-$(eval $(call content_stamp,$(BUILD)/csched/views.inputs,$(BUILD)/csched/final/final.def $(BUILD)/csched/final.inputs constraints/csched.sdc flow/common/views.tcl,$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS)))
-
-$(TOP_VIEWS)/csched_slow.lib $(TOP_VIEWS)/csched_typical.lib $(TOP_VIEWS)/csched_fast.lib $(TOP_VIEWS)/csched.lef &: $(BUILD)/csched/views.inputs
-	mkdir -p $(TOP_VIEWS)
-	for corner in slow typical fast; do \
-	case $$corner in slow) libs="$(SLOW_LIBS)";; typical) libs="$(TYPICAL_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
-	lef=""; [ $$corner = slow ] && lef=$(TOP_VIEWS)/csched.lef; \
-	LIBS="$$libs $(TOP_MACRO_LIBS) $(SLICE_VIEWS)/csched_slice_$$corner.lib" DB=$(csched_RESULTS)/6_final.odb \
-	SPEF=$(csched_RESULTS)/6_final.spef SDC=$(PROJECT_DIR)/constraints/csched.sdc VIEW=$(TOP_VIEWS)/csched_$$corner.lib LEF=$$lef \
-	PLATFORM_DIR=$(PLATFORM_DIR) $(call run_layout_script,$(FLOW_DIR)/common/views.tcl,$(TOP_VIEWS)/$$corner.log) || exit 1; \
-	done
-
-# Hand-off: GDS, DEF, netlist, SPEF and SDC in final/, LEF and Liberty views
-# in views/, for each level
-.PHONY: handoff-slice handoff-top views-top
-handoff-slice: final-slice views-slice
-views-top: $(TOP_VIEWS)/csched.lef
-handoff-top: final-top views-top
 cts-top: $(BUILD)/csched/cts.def
 grt-top: $(BUILD)/csched/grt.def
 route-top: $(BUILD)/csched/route.def
@@ -226,3 +205,5 @@ include ci.mk
 include checks.mk
 include timing.mk
 include signoff.mk
+include census.mk
+include handoff.mk
