@@ -108,7 +108,7 @@ SLICE_VIEWS := $(BUILD)/csched_slice/views
 TOP_RTL = $(if $(wildcard rtl/csched.v),$(call rtl_of,csched,csched_slice),rtl/csched.v)
 TOP_MACRO_LIBS := $(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
 TOP_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
-TOP_FLOOR := $(addprefix flow/csched/,outline.tcl strip.tcl pins.tcl macros.tcl regions.tcl pdn.tcl parasitics.tcl fastroute.tcl) $(SLICE_VIEWS)/csched_slice.lef $(SLICE_VIEWS)/csched_slice_slow.lib
+TOP_FLOOR := $(addprefix flow/csched/,outline.tcl strip.tcl pins.tcl macros.tcl regions.tcl pdn.tcl parasitics.tcl fastroute.tcl) $(SLICE_VIEWS)/csched_slice.lef $(SLICE_VIEWS)/csched_slice_slow.lib $(SLICE_VIEWS)/csched_slice_slow_cts.lib
 
 $(eval $(call level,csched_slice,$(SLICE_RTL),$(SLICE_MACRO_LIBS),,rst_n,$(SLICE_FLOOR),,$(SLICE_MACRO_LEFS),flow/csched_slice/scan_chains.tcl))
 $(eval $(call level,csched,$(TOP_RTL),$(TOP_MACRO_LIBS) $(SLICE_VIEWS)/csched_slice_slow.lib,csched_slice,rst_n hresetn trst_n,$(TOP_FLOOR),$(SLICE_VIEWS)/csched_slice_slow.lib,$(TOP_MACRO_LEFS) $(SLICE_VIEWS)/csched_slice.lef,flow/csched/scan_chains.tcl flow/csched/parasitics.tcl,))
@@ -116,15 +116,20 @@ $(eval $(call level,csched,$(TOP_RTL),$(TOP_MACRO_LIBS) $(SLICE_VIEWS)/csched_sl
 # Slice views for the top, from the routed slice, one corner a session
 $(eval $(call content_stamp,$(BUILD)/csched_slice/views.inputs,$(BUILD)/csched_slice/final/final.def constraints/csched_slice.sdc flow/common/views.tcl,$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS)))
 
-$(SLICE_VIEWS)/csched_slice_slow.lib $(SLICE_VIEWS)/csched_slice_typical.lib $(SLICE_VIEWS)/csched_slice_fast.lib $(SLICE_VIEWS)/csched_slice.lef &: $(BUILD)/csched_slice/views.inputs
+$(SLICE_VIEWS)/csched_slice_slow.lib $(SLICE_VIEWS)/csched_slice_typical.lib $(SLICE_VIEWS)/csched_slice_fast.lib $(SLICE_VIEWS)/csched_slice.lef $(SLICE_VIEWS)/csched_slice_slow.latency &: $(BUILD)/csched_slice/views.inputs
 	mkdir -p $(SLICE_VIEWS)
 	for corner in slow typical fast; do \
 	case $$corner in slow) libs="$(SLOW_LIBS)";; typical) libs="$(TYPICAL_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
-	lef=""; [ $$corner = slow ] && lef=$(SLICE_VIEWS)/csched_slice.lef; \
+	lef=""; latency=""; [ $$corner = slow ] && lef=$(SLICE_VIEWS)/csched_slice.lef && latency=$(SLICE_VIEWS)/csched_slice_slow.latency; \
 	LIBS="$$libs $(SLICE_MACRO_LIBS)" DB=$(csched_slice_RESULTS)/6_final.odb SPEF=$(csched_slice_RESULTS)/6_final.spef \
-	SDC=$(PROJECT_DIR)/constraints/csched_slice.sdc VIEW=$(SLICE_VIEWS)/csched_slice_$$corner.lib LEF=$$lef \
+	SDC=$(PROJECT_DIR)/constraints/csched_slice.sdc VIEW=$(SLICE_VIEWS)/csched_slice_$$corner.lib LEF=$$lef LATENCY=$$latency \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(call run_layout_script,$(FLOW_DIR)/common/views.tcl,$(SLICE_VIEWS)/$$corner.log) || exit 1; \
 	done
+
+# The slow view as the top's layout flow reads it, its longest clock path
+# moved to the registers' mean latency for the tree builder
+$(SLICE_VIEWS)/csched_slice_slow_cts.lib: $(SLICE_VIEWS)/csched_slice_slow.lib flow/common/aim_lib.py
+	python3 flow/common/aim_lib.py $(SLICE_VIEWS)/csched_slice_slow.lib $(SLICE_VIEWS)/csched_slice_slow.latency $@
 
 # Back end of one level, each stage from the saved database of the one
 # before: $(1) design, $(2) LEFs for the picture, $(3) extra inputs of the

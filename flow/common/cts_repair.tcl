@@ -98,6 +98,11 @@ foreach entry $::sram_clock_pins {
 }
 detailed_placement
 
+# The level's own edits to the built tree, ahead of the repair
+if {[info exists ::env(CTS_EDITS_TCL)] && $::env(CTS_EDITS_TCL) ne ""} {
+    source $::env(CTS_EDITS_TCL)
+}
+
 # Port budgets now count from the mean arrival at the registers, so the
 # constraints are read again with the tree in place.
 set ::clock_tree_built 1

@@ -16,7 +16,10 @@ export ASAP7_USE_VT = RVT LVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
                          $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
                          $(SLICE_VIEWS)/csched_slice.lef
-export ADDITIONAL_LIBS = $(SRAM_LIBS) $(SLICE_VIEWS)/csched_slice_slow.lib
+# The slow view's copy with its longest clock path at the registers' mean
+# latency, so that the tree builder aims the top's registers at the slices'
+# registers
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(SLICE_VIEWS)/csched_slice_slow_cts.lib
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/csched/parasitics.tcl
 
 # Floorplan
@@ -46,22 +49,24 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/csched/scan_chains.tcl
 # Corners: the slow one for setup, the fast one for hold, each with the
 # slice's own view. The SRAM views are typical only and stand in both.
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_VIEWS)/csched_slice_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_VIEWS)/csched_slice_slow_cts.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_VIEWS)/csched_slice_fast.lib
 export SETUP_SLACK_MARGIN = 10
-# Hold repair keeps 25 ps in hand at the top: the suspend inputs' registers
-# sit 30 to 40 ps after the mean clock arrival that their 0 ps budget counts
-# from, and routing and extraction took up to 30 ps more from them.
-export HOLD_SLACK_MARGIN = 25
+# Hold repair keeps 10 ps in hand. Input port registers are clocked before
+# the mean arrival and output port registers after it, so their 0 ps
+# minimum budgets no longer need a wider margin, and the repair on the
+# routed design mends what routing takes.
+export HOLD_SLACK_MARGIN = 10
 
 # Clock tree. The tree builder aims the top's leaves at the slices'
-# insertion delay, which their views carry. The SRAM clock pins leave the
+# registers, at their mean latency. The SRAM clock pins leave the
 # net while the tree is built and then get a leaf buffer each, and timing is
 # repaired in the hook against the built tree. Port registers that the tree
 # clocks far from the mean then move to a nearer leaf.
 export SRAM_MASTERS = fakeram7_128x64 fakeregfile_64x64
 export PRE_CTS_TCL = $(FLOW_DIR)/common/cts_detach.tcl
-export POST_CTS_TCL = $(FLOW_DIR)/csched/cts_ports.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/common/cts_repair.tcl
+export CTS_EDITS_TCL = $(FLOW_DIR)/csched/cts_ports.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -repair_clock_nets -max_skew 25
 

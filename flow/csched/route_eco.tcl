@@ -87,7 +87,7 @@ puts "route_eco: $index port buffers"
 # Sign-off read the suspend inputs' paths of T22 10.5 ps worse than this
 # repair did (a 0.4 ps miss at SS behind 15 hold buffers), so setup keeps
 # 20 ps in hand here.
-repair_timing -setup_margin 20 -hold_margin 15 -verbose
+repair_timing -setup_margin 20 -hold_margin 5 -verbose
 detailed_placement
 
 # Every net whose pins changed or moved loses its wires and is routed again.
