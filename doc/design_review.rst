@@ -34,9 +34,13 @@ the result, with the fix that the specification (:doc:`plan`) now carries.
      - The pressure rule compares the emptier bank with a threshold above the
        hold reserve, and it also fires whenever hold is up and the walker is
        idle.
-     - ``test=storage_full`` with a long age limit, passing; an assertion that
-       hold is not up with the walker idle for longer than the former's pick
-       latency, planned
+     - ``test=storage_full``, whose squeeze pops one bank of each slice while
+       pushes fill the other, passing; an assertion in the slice RTL that
+       hold is never up for more than two cycles (the former's pick latency)
+       while the walker neither pops a wave nor holds one picked, passing in
+       all twelve runs on the RTL. On a copy of the RTL with the plan's
+       original rule (the total free count), the assertion fails in
+       ``test=storage_full``.
    * - R3
      - With all 32 IDs of a slice active, staggered lists need about
        32 + 16 x 31 = 528 records, more than the 512 a slice holds. Waves

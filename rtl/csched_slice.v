@@ -460,6 +460,38 @@ module csched_slice #(
 
     assign hold = hold_q;
 
+`ifndef SYNTHESIS
+    // With hold up, while the walker neither pops a wave nor holds one picked,
+    // the former must pick a list, or a slice held by one short bank stops for
+    // good. Its pick is registered and its fullest-list candidate trails the
+    // table by a cycle, so the stall lasts two cycles at most. The check arms
+    // at the first reset, because gate-level runs start from random state.
+    localparam PICK_LATENCY = 2;
+
+    wire      pick_stalled = hold_q & ~read_valid & ~next_valid;
+    reg       pick_check_armed;
+    reg [1:0] pick_stall_cycles;
+
+    initial pick_check_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            pick_check_armed <= 1'b1;
+            pick_stall_cycles <= 2'd0;
+        end else if (pick_stalled) begin
+            if (pick_stall_cycles != 2'd3)
+                pick_stall_cycles <= pick_stall_cycles + 2'd1;
+        end else begin
+            pick_stall_cycles <= 2'd0;
+        end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n || !pick_check_armed)
+                     pick_stall_cycles <= PICK_LATENCY)
+        else $error("hold is up with the walker idle and no list picked for more than %0d cycles",
+                    PICK_LATENCY);
+`endif
+
     // busy
     reg busy_q;
 

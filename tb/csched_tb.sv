@@ -1623,6 +1623,44 @@ module csched_tb;
     print_wave_sizes();
   endtask
 
+  localparam int SQUEEZE_FILL = 472;
+
+  // Fill one bank of a slice as far as hold lets it. Paced pushes alternate
+  // between the banks, so a list of local ID 0 made of every other record sits
+  // wholly in the other bank. With launch stopped the pressure rule picks that
+  // list and holds it until launch resumes. A flood from all four ports then
+  // arrives while it pops, so every push goes to the squeezed bank, the
+  // records in flight when hold rises included. When the list is done, hold
+  // is up for one short bank with no list full or over age.
+  task automatic squeeze_bank(input int slice, input int bank);
+    ready_mode = READY_NEVER;
+
+    // two one-record waves take the slice's launch credits
+    send(0, slice_id(slice, 1));
+    send(0, slice_id(slice, 2));
+    wait_ports_empty(100);
+    wait_cycles(10);
+    flush();
+    wait_cycles(100);
+
+    // paced fill, three cycles apart so that each push sees the last one counted
+    for (int n = 0; n < SQUEEZE_FILL; n++) begin
+      int local_id;
+      local_id = n < 62 && n % 2 != bank ? 0 : 1 + n % (model.ids_per_slice - 1);
+      send(0, slice_id(slice, local_id));
+      wait_cycles(3);
+    end
+    wait_cycles(20);
+
+    // flood while the long list pops
+    for (int n = 0; n < 128; n++)
+      send(n % 4, slice_id(slice, 1 + n % (model.ids_per_slice - 1)));
+    ready_mode = READY_ALWAYS;
+    wait_ports_empty(4000);
+    flush();
+    wait_launched(cycle, 2000);
+  endtask
+
   task automatic run_storage_full();
     int ids[$];
     int active;
@@ -1666,6 +1704,11 @@ module csched_tb;
       flush();
       wait_launched(cycle, 2000);
     end
+
+    // each bank of each slice squeezed in turn
+    for (int slice = 0; slice < 4; slice++)
+      for (int bank = 0; bank < 2; bank++)
+        squeeze_bank(slice, bank);
 
     // Under storage pressure a slice takes its fullest list. The large lists
     // are complete before the pressure starts, and they are sized so that
