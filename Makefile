@@ -108,7 +108,7 @@ SLICE_VIEWS := $(BUILD)/csched_slice/views
 TOP_RTL = $(if $(wildcard rtl/csched.v),$(call rtl_of,csched,csched_slice),rtl/csched.v)
 TOP_MACRO_LIBS := $(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
 TOP_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
-TOP_FLOOR := $(addprefix flow/csched/,outline.tcl strip.tcl pins.tcl macros.tcl regions.tcl pdn.tcl parasitics.tcl fastroute.tcl) $(SLICE_VIEWS)/csched_slice.lef $(SLICE_VIEWS)/csched_slice_slow.lib $(SLICE_VIEWS)/csched_slice_slow_cts.lib
+TOP_FLOOR := $(addprefix flow/csched/,outline.tcl strip.tcl pins.tcl macros.tcl regions.tcl pdn.tcl pdn_west.tcl parasitics.tcl fastroute.tcl) $(SLICE_VIEWS)/csched_slice.lef $(SLICE_VIEWS)/csched_slice_slow.lib $(SLICE_VIEWS)/csched_slice_slow_cts.lib
 
 $(eval $(call level,csched_slice,$(SLICE_RTL),$(SLICE_MACRO_LIBS),,rst_n,$(SLICE_FLOOR),,$(SLICE_MACRO_LEFS),flow/csched_slice/scan_chains.tcl))
 $(eval $(call level,csched,$(TOP_RTL),$(TOP_MACRO_LIBS) $(SLICE_VIEWS)/csched_slice_slow.lib,csched_slice,rst_n hresetn trst_n,$(TOP_FLOOR),$(SLICE_VIEWS)/csched_slice_slow.lib,$(TOP_MACRO_LEFS) $(SLICE_VIEWS)/csched_slice.lef,flow/csched/scan_chains.tcl flow/csched/parasitics.tcl,))

@@ -31,6 +31,7 @@ export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(FLOW_DIR)/csched/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/csched/pdn_west.tcl
 
 # Routing layers; M8 and M9 carry only power
 export MIN_ROUTING_LAYER = M2

@@ -36,38 +36,51 @@ foreach slice [lsort -command {apply {{a b} {string compare [$a getName] [$b get
 
 # Launch queue: one column per lane group, each with a logic column to its
 # west that faces the SRAM pins. Group 0 is westmost, next to the launch
-# pins, and the descriptor table sits below its stack.
+# pins. Its logic column is wider and holds the descriptor table, because
+# at the package's worst bump phase the westmost stack is fed from the east
+# alone, and it dropped the supply most (2.61% in T29, against 1.66% for the
+# stacks east of it). Every stack is centred on the height, between the bump
+# rows.
 set core_left [dict get $places core_left]
 set core_bottom [dict get $places core_bottom]
-set column_pitch [expr {([dict get $places west_right] - $core_left) / 4}]
+set core_top [dict get $places core_top]
 set queue_width [expr {[queue_column_width] - 2 * $::keepout}]
+set column_pitch [expr {([dict get $places west_right] - $core_left) / 4}]
 set logic_width [expr {$column_pitch - $queue_width - 2 * $::keepout}]
+set group0_extra 12.0
+set logic_widths [list [expr {$logic_width + $group0_extra}]]
+for {set group 1} {$group < 4} {incr group} {
+    lappend logic_widths [expr {$logic_width - $group0_extra / 3}]
+}
 set table [lindex $tables 0]
-set table_height [expr {double([[$table getMaster] getHeight]) / $dbu}]
+set table_width [expr {double([[$table getMaster] getWidth]) / $dbu}]
 set queue_height [expr {double([[[dict get $queues 0 0] getMaster] getHeight]) / $dbu}]
-set stack_y [expr {$core_bottom + 2 * $::keepout + $table_height}]
 set site 0.054
 
+set column_left $core_left
 for {set group 0} {$group < 4} {incr group} {
-    set x [expr {$core_left + $group * $column_pitch + $logic_width + $::keepout}]
+    set group_logic [lindex $logic_widths $group]
+    set x [expr {$column_left + $group_logic + $::keepout}]
     set x [expr {round($x / $site) * $site}]
     if {$group == 0} {
-        place_macro -macro_name [$table getName] -location [list $x [expr {$core_bottom + $::keepout}]] -orientation R0
+        # In the middle of the logic column's south end, clear of the
+        # launch pins on the west edge
+        set table_x [expr {$column_left + ($group_logic - $table_width) / 2}]
+        set table_x [expr {round($table_x / $site) * $site}]
+        place_macro -macro_name [$table getName] -location [list $table_x [expr {$core_bottom + $::keepout}]] \
+            -orientation R0
     }
     # Stacked on the M4 track pitch, which place_macro keeps, four tracks
     # apart, because the SRAMs' own M4 shapes reach their top and bottom
-    # edges and broke the spacing rule where they abutted. Stacks without
-    # the table below them are centred on the height, between the bump rows.
-    set y $stack_y
-    if {$group != 0} {
-        set stack_height [expr {3 * $queue_height + 8 * 0.048}]
-        set y [expr {max($core_bottom + $::keepout, ($core_bottom + [dict get $places core_top] - $stack_height) / 2)}]
-    }
+    # edges and broke the spacing rule where they abutted.
+    set stack_height [expr {3 * $queue_height + 8 * 0.048}]
+    set y [expr {max($core_bottom + $::keepout, ($core_bottom + $core_top - $stack_height) / 2)}]
     set y [expr {ceil($y / 0.048) * 0.048}]
     foreach entry [lsort -integer [dict keys [dict get $queues $group]]] {
         place_macro -macro_name [[dict get $queues $group $entry] getName] -location [list $x $y] -orientation R0
         set y [expr {ceil(($y + $queue_height) / 0.048) * 0.048 + 4 * 0.048}]
     }
+    set column_left [expr {$column_left + $group_logic + $queue_width + 2 * $::keepout}]
 }
 
 foreach inst [$block getInsts] {

@@ -47,6 +47,18 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offs
 # apart, which the routes over the slices can spare.
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.08
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.16
+# West region: a second set of M6 and M7 straps, as wide as the SRAM
+# grid's, between the core's. At the package's worst bump phase the launch
+# queue's drop was nine tenths lateral, in the M8 and M9 mesh from bumps
+# 55 um away, so M6 and M7 (as resistive as M8 and M9) carry part of it.
+# The M7 straps stop at the region's east edge, and the M6 straps are cut
+# back to it once the grid is built (pdn_west.tcl).
+set west_right [dict get [strip_places] west_right]
+set west_width 0.576
+set west_straps [expr {int(floor(($west_right - $core_left - 4.86 - 2 * $west_width - $west_width) / 5.4)) + 1}]
+add_pdn_stripe -grid core -layer M6 -width $west_width -spacing $west_width -pitch 5.4 -offset 3.78
+add_pdn_stripe -grid core -layer M7 -width $west_width -spacing $west_width -pitch 5.4 -offset 4.86 \
+    -number_of_straps $west_straps
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing \
     -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \

@@ -15,7 +15,7 @@ set ::north_channel 9.72
 set ::slice_channel 9.72
 set ::east_strip 8.64
 set ::keepout 1.08
-# The launch queue's logic columns are at least 26 um wide. The queue's
+# The launch queue's logic columns are 26 um wide on average. The queue's
 # SRAMs draw most of the top's own power, and with 8 um columns (a west
 # region of 74 um) they dropped the supply 4.0% below bumps 50 um apart.
 # At 26 um they spread over three bump columns.
