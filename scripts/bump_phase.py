@@ -57,6 +57,52 @@ def read_def(path):
     return width, height, straps
 
 
+def read_stripes(path, layer, net_name):
+    """Centre lines of one net's stripes on one layer: (x1, y1, x2, y2, width) in um."""
+    found = []
+    net = None
+    in_special = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("SPECIALNETS"):
+                in_special = True
+                continue
+            if line.startswith("END SPECIALNETS"):
+                break
+            if not in_special:
+                continue
+            match = re.match(r"\s*- (\S+)", line)
+            if match:
+                net = match.group(1)
+                continue
+            if net != net_name:
+                continue
+            match = re.search(rf"(?:NEW|ROUTED) {layer} (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\*|\d+) (\*|\d+) \)", line)
+            if not match or match.group(1) == "0":
+                continue
+            width, x1, y1, x2, y2 = match.groups()
+            x2 = x1 if x2 == "*" else x2
+            y2 = y1 if y2 == "*" else y2
+            found.append(tuple(int(value) / 1000 for value in (x1, y1, x2, y2, width)))
+    return found
+
+
+def probe_points(path, layer, net, box, step=1.0):
+    """Points on every stripe of the net and layer inside the box, about a step apart."""
+    left, bottom, right, top = box
+    points = []
+    for x1, y1, x2, y2, width in read_stripes(path, layer, net):
+        if x1 == x2 and left <= x1 <= right:
+            low, high = max(min(y1, y2), bottom), min(max(y1, y2), top)
+            count = int((high - low) // step)
+            points += [(x1, low + index * step) for index in range(count + 1)] if high >= low else []
+        elif y1 == y2 and bottom <= y1 <= top:
+            low, high = max(min(x1, x2), left), min(max(x1, x2), right)
+            count = int((high - low) // step)
+            points += [(low + index * step, y1) for index in range(count + 1)] if high >= low else []
+    return points
+
+
 def feed_points(width, height, straps, shift_x, shift_y):
     """Bumps of the square array whose centres lie on the die; VDD at the first column and row."""
     first_x = BUMP_PITCH / 4 + shift_x
@@ -95,6 +141,8 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--shift-x", type=float, default=0.0)
     parser.add_argument("--shift-y", type=float, default=0.0)
+    parser.add_argument("--probe", help="NET:LAYER:LEFT,BOTTOM,RIGHT,TOP, extra feed points that make one "
+                        "layer of one net ideal over a box, to split a drop by layer")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -103,6 +151,14 @@ def main():
     for net in ("VDD", "VSS"):
         if not sources[net]:
             raise SystemExit(f"bump_phase: no feed point of {net}")
+    probe_note = ""
+    if args.probe:
+        net, layer, box = args.probe.split(":")
+        points = probe_points(args.def_path, layer, net, [float(value) for value in box.split(",")])
+        if not points:
+            raise SystemExit(f"bump_phase: no {net} stripe on {layer} in {box}")
+        sources[net] += [f'["{layer}", {x:.3f}, {y:.3f}]' for x, y in points]
+        probe_note = f", probe of {len(points)} points on {net} {layer} over {box}"
 
     with open(args.config) as handle:
         text = handle.read()
@@ -111,7 +167,7 @@ def main():
     if sorted(found) != ["VDD", "VSS"]:
         raise SystemExit(f"bump_phase: {args.config} has no sources.VDD and sources.VSS lists")
     header = (f"# Written by scripts/bump_phase.py: bump array moved by {args.shift_x:g} um east and "
-              f"{args.shift_y:g} um north, {bumps} bumps\n")
+              f"{args.shift_y:g} um north, {bumps} bumps{probe_note}\n")
 
     def replace(match):
         net = match.group(1)
