@@ -61,4 +61,52 @@ foreach net_name {VDD VSS} {
 if {$trimmed == 0} {
     error "pdn_west.tcl: no west M6 strap found to cut back"
 }
+
+# Stubs left between a macro's halo and the core's edge. A piece of the
+# wide straps shorter than it is wide breaks the deck's rule that M7 wire
+# width is no even multiple of the minimum (M7.W.3, under the descriptor
+# table), and carries no current.
+set stub_length [expr {round(2.0 * $dbu)}]
+set stubs 0
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    foreach swire [$net getSWires] {
+        set doomed {}
+        set spans {}
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            set layer [[$box getTechLayer] getName]
+            if {$layer eq "M7"} {
+                set width [expr {[$box xMax] - [$box xMin]}]
+                set length [expr {[$box yMax] - [$box yMin]}]
+            } elseif {$layer eq "M6"} {
+                set width [expr {[$box yMax] - [$box yMin]}]
+                set length [expr {[$box xMax] - [$box xMin]}]
+            } else {
+                continue
+            }
+            if {$width != $west_width || $length >= $stub_length} continue
+            lappend doomed $box
+            lappend spans [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        if {[llength $doomed] == 0} continue
+        foreach via [$swire getWires] {
+            if {![$via isVia]} continue
+            set x [expr {([$via xMin] + [$via xMax]) / 2}]
+            set y [expr {([$via yMin] + [$via yMax]) / 2}]
+            foreach span $spans {
+                lassign $span xmin ymin xmax ymax
+                if {$x >= $xmin && $x <= $xmax && $y >= $ymin && $y <= $ymax} {
+                    lappend doomed $via
+                    break
+                }
+            }
+        }
+        foreach box $doomed {
+            if {![$box isVia]} { incr stubs }
+            odb::dbSBox_destroy $box
+        }
+    }
+}
+puts "pdn_west: $stubs stubs of the wide M6 and M7 straps removed"
 puts "pdn_west: $trimmed M6 straps cut back to x [expr {double($west_right) / $dbu}], $removed_vias vias removed"
