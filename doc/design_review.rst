@@ -110,8 +110,10 @@ the result, with the fix that the specification (:doc:`plan`) now carries.
        by half) read as the planned sizes.
      - serious
      - None. The limits are set at twice each level's estimate on purpose,
-       because synthesis settings alone move the count by half. The planned
-       sizes stay 24,000 and 17,000, and counts are reported against them.
+       because synthesis settings alone move the count by half. Once the
+       layouts were routed, the planned sizes were set to the measured
+       counts (14,307 a slice and 32,853 at the top, run T30), with the
+       estimate kept beside them.
      - cell counts of the first synthesis in the runs table (run P1)
    * - R10
      - A 32-bit write into the 128x64 descriptor macro, which has no write
@@ -339,9 +341,13 @@ moderate one:
        clock gate, such as the skid buffers, can only be left to the
        sign-off's 58.8 ps window.
      - moderate
-     - None in the flow. The sign-off's clock check covers every port
-       register, and the one miss it found (``records_q[2]``, ungated) is
-       the kind that the step moves.
+     - The step now measures each register midway between early and late,
+       as the sign-off does, and looks at both sides of the mean. A clock
+       gate or leaf whose registers are four in five on one side moves as a
+       whole, so the skid buffers move with their gates. It lists the
+       registers it cannot move: a gated register in a mixed unit, and a
+       unit with no net above it inside its window (three of eight input
+       units in T30).
      - ``signoff`` clocks check of the top
 
 A second review took the grid changes that followed: staggered bump rows,

@@ -17,13 +17,42 @@ are on the east edge. Signals use M1 to M7. The north pins are on M5 and the
 east and west pins on M4. M8 and M9 carry only power, in a mesh under bumps
 at a 50 um pitch, VDD and VSS alternating.
 
-The block must sit on the package's bump array with a VDD bump centred
-12.5 um from its west edge and 30.1 um from its south edge, since the
-static drop was judged with the bumps there. The other rail's bumps then
-stand at (12.5, 80.1) um and (62.5, 30.1) um, and the pattern repeats every
-100 um along the strip. The array shifted by 50 um, which swaps the rails,
-serves as well (1.94% on T24). Shifted by 25 or 75 um it dropped 2.58% and
-2.52%, over the block's 2.0% share.
+Sign-off judges the static drop with the package's bump array placed so
+that a VDD bump is centred 12.5 um from the block's west edge and 30.1 um
+from its south edge. The other rail's bumps then stand at (12.5, 80.1) um and
+(62.5, 30.1) um, and the pattern repeats every 100 um along the strip. At
+that phase the top drops 1.89% at full rate against its 2.0% share (run T30,
+the layout of SO11). Over one period of the pattern the drop depends on
+where the array falls:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Array moved from the judged phase
+     - Phases that meet 2.0%
+     - Worst drop
+   * - north -25 um (three rows on the block)
+     - 8 of 8
+     - 1.69%
+   * - north -12.5 um
+     - 6 of 8 (all but east 0 and 75 um)
+     - 2.08%
+   * - rows centred
+     - 6 of 8 (all but east 25 and 75 um)
+     - 2.03%
+   * - north +12.5 um
+     - 2 of 8 (east 12.5 and 37.5 um)
+     - 2.38%
+
+East moves run from 0 to 87.5 um in 12.5 um steps, and a move of 50 um
+swaps the rails. The worst phase (east 25 um, north 12.5 um) drops 2.38% at
+the bottom register file of the westmost launch queue stack. That is the
+top's own cell, where no slice drop adds, so the requirement's 3% at 1.25
+times full rate (2.4% at full rate) still holds there, but the top's 2.0%
+share does not. The GPU floorplan should therefore place the block at one of
+the 22 phases that meet 2.0%. Each figure is the sign-off's drop analysis
+with only the feed points moved (``scripts/bump_phase.py``), and the run
+record of T26 to SO11 lists every phase.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +65,7 @@ serves as well (1.94% on T24). Shifted by 25 or 75 um it dropped 2.58% and
      - S5, SO6
    * - ``csched``
      - 648.2 x 110.2 um
-     - T24
+     - T24, T30
 
 Clocks and resets
 -----------------
@@ -86,10 +115,15 @@ slice's alone (``make check-scan-slice``) and the top's with its four slices
 Hand-off views
 --------------
 
-``make handoff-slice`` and ``make handoff-top`` build the hand-off views of
-each level. GDS, DEF, netlist, SPEF and SDC land in
-``build/flow/LEVEL/final/``, and the LEF and the slow, typical and fast
-Liberty views in ``build/flow/LEVEL/views/``, each corner written in a
-session of its own from constraints without driving cells. The top's views
-take the slices by their own views of the same corner. All SRAM timing in
-them rests on typical-only models, so their figures are estimates.
+``make handoff HANDOFF_RUN=RUN`` builds the hand-off views of both levels
+from the layouts that sign-off run ``RUN`` judged, each into
+``build/handoff/LEVEL/``: GDS (the top's with the slice merged in), DEF, LEF,
+the final netlist, SPEF, Liberty at the slow, typical and fast corners, each
+written in a session of its own from constraints without driving cells, and
+one SDC for each mode, written as plain commands that read without the
+sign-off command's installation and checked against the project's
+constraints (``sdc_check.rst``). ``test_pins.rst`` maps every test pin, scan
+chain, TAP instruction and MBIST macro number, and ``manifest.rst`` names
+each file, what built it, and the commit and run it comes from. The top's
+views take the slices by their own views of the same corner. All SRAM timing
+in them rests on typical-only models, so their figures are estimates.

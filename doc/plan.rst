@@ -435,9 +435,12 @@ most 9.72 um.
 The supply then set the west region's width. The launch queue's twelve
 register files draw most of the top's own power, and packed into 74 um they
 dropped the supply 4.0% below the bumps (run SO5), twice the top's share.
-Their logic columns are now at least 26 um wide, which makes the west region
-146.4 um and the outline 648.2 x 110.2 um (5.9 to 1, run T24). Wider still
-(201 um) the top no longer routed globally.
+Their logic columns are now 26 um wide on average, which makes the west
+region 146.4 um and the outline 648.2 x 110.2 um (5.9 to 1, run T24). Wider
+still (201 um) the top no longer routed globally. Group 0's column, the
+westmost, is 38 um wide and holds the descriptor table, and the other three
+are 22 um, because with the package's bumps at their worst phase the
+westmost stack is fed from the east alone (run T30).
 
 Regions
 ~~~~~~~
@@ -451,10 +454,10 @@ Regions
    * - west region
      - 146.4 um wide (run T24)
      - the 13 top SRAMs, with the launch queue in four lane-group columns
-       facing the launch logic (group 0 above the descriptor table, groups 1
-       to 3 centred on the height, between the bump rows), and the launch
-       writer, wave arbiter, launch output registers, register file and
-       MBIST controller
+       facing the launch logic, each stack centred on the height between the
+       bump rows, and the descriptor table in group 0's logic column, and the
+       launch writer, wave arbiter, launch output registers, register file
+       and MBIST controller
    * - slices
      - four of 115.6 x 91.8 um (run T13)
      - ``u_slice0`` to ``u_slice3``, one GDS, all unmirrored (R0) to keep the
@@ -551,15 +554,18 @@ land on the slices' M5 pins where they cross a slice, and an M8 and M9 mesh
 of 1.6 um straps, a pair every 5.2 um, as dense as the rule for wide metal
 (1.0 um apart) allows. The top's SRAMs get M6 and M7 straps of their
 own every 2.7 um, 0.576 um wide, and M5 straps every 1.08 um, where the
-core's are 2.16 um apart. Bumps sit at a 50 um pitch over the whole outline,
+core's are 2.16 um apart. Over the west region a second set of M6 and M7
+straps, 0.576 um pairs every 5.4 um between the core's, carries part of the
+launch queue's current sideways, since in sign-off M6 and M7 are as
+resistive per square as M8 and M9. Bumps sit at a 50 um pitch over the whole outline,
 with VDD and VSS alternating, which is 13 columns of two bumps over 648 x
 110 um. Where the package's array falls on the block is set at integration.
-We assume its first column a quarter pitch (12.5 um) from the west edge and
-its rows centred on the height, and the integration notes ask for that
-phase, or the one 50 um away with the rails swapped. On T24 at full rate
-those two dropped 1.97% and 1.94% at worst, and the arrays 25 and 75 um away
-dropped 2.58% and 2.52%, so the block meets its share only on the
-phase it was judged at. The sign-off sources are four points along every
+Sign-off judges the array with its first column a quarter pitch (12.5 um)
+from the west edge and its rows centred on the height. Over every phase of
+the pattern the drop is worst on the westmost launch queue stack, when a
+bump column of the other rail stands over it and the rows lie 12.5 um off
+centre. There the top's share is missed, at 2.38% (run T30), and the
+integration notes give the phases that meet it. The sign-off sources are four points along every
 M9 strap of a bump's net under the 16 um bump. A single 1.6 um M9 strap under each bump dropped 20.8%,
 because M9 is thin (0.4 ohm a square in sign-off).
 
@@ -587,15 +593,25 @@ Clock tree and scan
 
 The core clock enters at the middle of the north edge and runs a trunk along
 the strip to the four slice clock pins and the top's leaf trees. The top's
-leaves aim at the slices' insertion delay, taken from their timing views, so
-that registers on either side of a slice pin see little skew. SRAM clock pins
-join the register tree rather than a separate macro tree, the launch queue's
-through their clock gates. A register of ``clk`` on a port path whose clock
-arrives more than 40 ps from the mean is moved to a nearer leaf after the
-tree is built, since sign-off holds such registers within 5% of the period
-(58.8 ps) of the mean. Flat timing of the
-top with all four slices is checked by a script of the project. ``hclk`` and
-``tck`` drive small trees in the east strip.
+leaves aim at the mean latency of the slices' registers, which the slice's
+views session writes next to the views, so that registers on either side of
+a slice pin see little skew. The tree builder would otherwise take the
+longest clock path of the view, 53 ps later. SRAM clock pins join the
+register tree rather than a separate macro tree, the launch queue's through
+their clock gates.
+
+The suspend and launch ports have no minimum delay, so a port register
+clocked after the mean arrival on an input, or before it on an output,
+costs hold buffers on every bit. After the tree is built, each clock gate or
+leaf whose registers are four in five on input paths is fed from a net
+higher up the tree, 15 to 45 ps before the mean, and each one on output
+paths through a buffer ahead of it, 15 to 45 ps after. Single port registers
+outside their window move to a nearer leaf. Sign-off holds every port
+register within 5% of the period (58.8 ps) of the mean. ``hclk`` and ``tck``
+drive small trees in the east strip. ``hclk`` runs in phase with ``clk`` in
+shift, so a chain of buffers at its port brings its registers to ``clk``'s
+latency. Flat timing of the top with all four slices is checked by a script
+of the project.
 
 There are eight scan chains. Chain ``k`` starts at ``scan_in[k]`` on the east
 edge, passes through slices 3, 2, 1 and 0 (one segment each), then through the
@@ -682,7 +698,8 @@ At a glance
        period, inputs driven by ``BUFx4_ASAP7_75t_R``, ports loaded with
        5 fF
    * - cells
-     - slice 24,000, top 17,000, total about 113,000
+     - measured: slice 14,307 and top 32,853 placed, about 90,100 in all
+       (estimate: slice 24,000, top 17,000, total about 113,000)
    * - SLVT
      - at most 32% of cells at each level and in total
    * - slice utilization
@@ -697,8 +714,54 @@ At a glance
 
 The sign-off limits set ``cells`` at twice each level's estimate (48,000 and
 34,000), because synthesis settings alone move the count by half, and the
-synthesized netlist may reach 1.5 times that figure. The planned sizes stay
-24,000 and 17,000, and the runs table reports counts against them.
+synthesized netlist may reach 1.5 times that figure. At ``IDS_PER_SLICE`` =
+32, the top of its range, the design came out well under the estimate. A
+slice synthesizes to 11,951 cells and the top to 12,210, and the routed
+layout of run T30 (signed off in SO11) holds the cells below, counted by
+``make census``. Nothing was added for size and no function was cut, so the
+planned sizes are now these measured figures, with the estimate kept in the
+table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - ``csched_slice``
+     - ``csched``
+   * - logic (synthesized, and remapped by setup repair)
+     - 9,428
+     - 9,297
+   * - scan flops
+     - 2,456
+     - 3,561
+   * - other flops and lockup latches
+     - 8
+     - 78
+   * - repeaters (port, design and setup repair)
+     - 1,313
+     - 13,314
+   * - hold buffers
+     - 973
+     - 6,240
+   * - clock tree (buffers, gates, delay buffers)
+     - 125
+     - 346
+   * - macros (SRAMs, and the four slices at the top)
+     - 4
+     - 17
+   * - placed cells
+     - 14,307
+     - 32,853
+   * - tap and edge cells, apart
+     - 1,514
+     - 7,194
+   * - fill and decap cells, apart
+     - 23,944
+     - 84,229
+
+With four slices the block places 32,853 + 4 x 14,307 = 90,081 cells. Most
+of the top's repeaters drive the launch buses and the crossbar along the
+648 um strip.
 
 Verification
 ------------

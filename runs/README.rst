@@ -461,6 +461,66 @@ slices included. Overflow is global routing's, DRC the detailed router's count.
      -
      - 0
      - 71.5%
+   * - T26
+     - 5977382 (in part)
+     - csched
+     - final, tree aimed at the slices' mean register latency, hclk delay chain, hold margins 10 and 5 ps
+     - +22.8
+     - 0.0
+     - +11.4
+     -
+     -
+     -
+   * - T27
+     - 5977382 (in part)
+     - csched
+     - final, port register units moved
+     - +19.4
+     - 0.0
+     - +9.6
+     -
+     -
+     -
+   * - T28
+     - 5977382
+     - csched
+     - final, no hold repair on the global routes
+     - +28.9
+     - 0.0
+     - +10.3
+     -
+     -
+     -
+   * - T29
+     - 222692c (in part)
+     - csched
+     - final, second set of M6 and M7 straps over the west region
+     - +59.2
+     - 0.0
+     - +9.3
+     - 3,917
+     - 0
+     -
+   * - T30
+     - 222692c
+     - csched
+     - final, group 0's column 12 um further east, stacks centred, table in group 0's logic column
+     - +28.4
+     - 0.0
+     - +10.8
+     - 1,278
+     - 0
+     -
+   * - T31
+     - 222692c + trial
+     - csched
+     - final, input units fed through extra buffers (not kept)
+     - +26.2
+     - 0.0
+     - +12.4
+     -
+     - 0
+     -
 
 Records
 -------
@@ -479,3 +539,6 @@ Records
   which passed.
 * :doc:`t22-so9-top-supply`: the top's supply at full rate, a wider west
   region and the runs that judged it.
+* :doc:`t26-so11-hold-and-bump-phase`: the top's hold buffers by class and
+  their causes, the drop over every phase of the bump array, and the clean
+  sign-off run of both levels.
