@@ -9,13 +9,69 @@ what the integration needs beyond the ports and registers of
 Placement in the GPU
 --------------------
 
-The block is a strip between the SIMD array to the north and the ray-traversal
-unit to the south. Suspend ports enter on the north edge, port 0 westmost,
-each over its own slice, with ``clk`` and ``rst_n`` at the middle of the
-edge. The launch port leaves on the west edge. AHB-Lite, TAP and scan pins
-are on the east edge. Signals use M1 to M7. The north pins are on M5 and the
-east and west pins on M4. M8 and M9 carry only power, in a mesh under bumps
-at a 50 um pitch, VDD and VSS alternating.
+The block is a strip between the SIMD array to the north and the
+ray-traversal unit to the south. Suspend ports enter on the north edge, port 0
+westmost, each over its own slice, with ``clk`` and ``rst_n`` at the middle of
+the edge. The launch port leaves on the west edge. AHB-Lite, TAP and scan pins
+are on the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline
+     - Run
+   * - ``csched_slice``
+     - 115.6 x 91.8 um
+     - S5, SO6
+   * - ``csched``
+     - 648.2 x 110.2 um (71,408 um2), core 646.5 x 110.2 um
+     - T24, T25, T30
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Count
+   * - north
+     - M5
+     - ``clk`` and ``rst_n`` at 324 um, then the suspend ports, port K over
+       slice K
+     - 614
+   * - west
+     - M4
+     - the launch port over the whole edge, one pin every 0.17 um
+     - 655
+   * - east
+     - M4
+     - ``hclk``, ``hresetn``, AHB-Lite, TAP, scan and test control
+     - 119
+
+Side pins keep 1 um from the corners. The exact place of every pin is in the
+LEF, and that of every test pin also in ``test_pins.rst`` (see `Test`_).
+
+The block was built and signed off in R0 only, and it is handed off for R0.
+It must not be rotated, because its rows run east to west and the pins of
+each edge sit on the layer whose tracks leave that edge (M5 north, M4 west and
+east). A mirrored placement was never judged. It would reverse the SIMD order
+of the suspend ports or turn them to the south, and every bump phase below is
+measured from the block's own west and south edges. Inside the block the
+slices stand on a grid of 0.432 um in x and 2.16 um in y, the common step of
+the M4 and M5 tracks with the sites and rows, so that their pins fall on the
+top's tracks. The block should go on the same grid in the GPU.
+
+Every layer from M1 to M9 over the outline belongs to the block. Signals use
+M1 to M7, and M8 and M9 carry only its supply mesh, which covers 62% of each
+of the two layers over the whole outline. The GPU must therefore route
+nothing over the block, on any layer up to M9. The LEF is written with every
+layer the block uses blocked over the whole outline, and each pin is reached
+from outside the outline on its own layer. The block's rows reach its north
+and south edges, and 0.864 um lies between its west and east edges and the
+rows. We ask for a placement halo of 1.08 um on every side, the keep-out that
+the block itself keeps around its slices and SRAMs. No GPU floorplan with the
+block's neighbours was checked.
 
 Sign-off judges the static drop with the package's bump array placed so
 that a VDD bump is centred 12.5 um from the block's west edge and 30.1 um
@@ -54,33 +110,254 @@ the 22 phases that meet 2.0%. Each figure is the sign-off's drop analysis
 with only the feed points moved (``scripts/bump_phase.py``), and the run
 record of T26 to SO11 lists every phase.
 
+Supply
+------
+
+The block has one supply, ``VDD`` and ``VSS``, with no second domain and no
+power switch. It is fed only from the package's bumps over it, which land
+on the M9 straps of its M8 and M9 mesh (1.6 um straps in pairs every 5.2 um).
+The bumps stand at a 50 um pitch with VDD and VSS alternating, which at the
+judged phase is 13 columns of two over the outline, and sign-off feeds each
+one at four points along every M9 strap of its net under a 16 um bump. The
+block has no ring and no supply pins at its edges. Inside, the top's M6 and
+M7 straps land on each slice's supply pins, which are M5 straps.
+
+Power was judged at full rate, over the steady window of the testbench's
+sustained workload (four records in and four lanes out per cycle), and in
+scan shift at 100 MHz. At both levels functional power is the heavier, so
+the drop was judged with it.
+
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Outline
+     - Full rate
+     - Scan shift
      - Run
-   * - ``csched_slice``
-     - 115.6 x 91.8 um
-     - S5, SO6
-   * - ``csched``
-     - 648.2 x 110.2 um
-     - T24, T30
+   * - ``csched`` with four slices, at its bumps
+     - 245.83 mW
+     - 113.96 mW
+     - SO10, ``make check-shift-power-top``
+   * - ``csched_slice``, each, at its pins
+     - 31.74 mW
+     - 18.65 mW
+     - SO6, ``make check-shift-power``
+
+The limit is 3% static drop per rail at 1.25 times the heavier power, which is
+2.4% at full rate. The drops of the two levels add, so the 2.4% is shared out
+between them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - Path
+     - Measured at full rate
+     - Run
+   * - top, 2.0%
+     - from the bumps to the slices' pins
+     - 1.97%, layout T25 at the judged phase
+     - SO10
+   * - top, 2.0%
+     - from the bumps to the slices' pins
+     - 1.89% at the judged phase, 2.38% at the worst phase
+     - T30
+   * - slice, 0.4%
+     - from the slice's pins to its cells
+     - 0.160%
+     - SO6
 
 Clocks and resets
 -----------------
 
-``clk``, ``hclk`` and ``tck`` are asynchronous to each other. ``clk`` must run
-while ``rst_n`` is low, because the core reset is synchronized on both edges
-and acts at the third ``clk`` edge. ``hresetn`` must be released in step with
-``hclk``, as an AHB system does, because the bus interface uses it directly.
-``trst_n`` acts at once, with or without ``tck``. Port budgets against these
-clocks are those of the specification: 530 ps on the suspend ports, 470 ps on
-the launch port, 1,000 ps on AHB-Lite and 40% of the period on the TAP and scan
-pins, with a ``BUFx4_ASAP7_75t_R`` driver and 5 fF on every port.
+.. list-table::
+   :header-rows: 1
 
-Test pins
----------
+   * - Clock
+     - Pin
+     - Period
+     - In shift
+     - Reset
+   * - ``clk``
+     - north, 324 um
+     - 1.176 ns (850 MHz)
+     - 10 ns
+     - ``rst_n``, asynchronous input, synchronized inside on both edges
+   * - ``hclk``
+     - east
+     - 2.0 ns (500 MHz)
+     - 10 ns, in phase with ``clk`` at the pins
+     - ``hresetn``, synchronous to ``hclk``
+   * - ``tck``
+     - east
+     - 20 ns (50 MHz)
+     - 20 ns
+     - ``trst_n``, asynchronous clear
+
+The three clocks are asynchronous to each other outside shift. In shift the
+GPU must bring ``clk`` and ``hclk`` to the pins in phase, from one source. A
+chain of buffers at the ``hclk`` pin brings the ``hclk`` registers to the
+``clk`` registers' latency, about 448 ps against 456 ps at SS (run T28, the
+sign-off's clock check). The Liberty views carry the block's insertion delay
+in their arcs, with no source latency.
+
+Each reset acts on its own domain alone, and the other domains keep running.
+What each one clears follows from the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Clears
+     - Leaves
+   * - ``rst_n``, at the third ``clk`` edge after it falls
+     - Every record and wave in the block, with ``suspK_ready`` and
+       ``launch_valid`` low from the second edge. CTRL (enable 0),
+       AGE_LIMIT (0x0400), STATUS, the counters and the descriptor staging
+       register. The MBIST controller stops a run and clears busy, done,
+       fail, refused and the failing address.
+     - The contents of every SRAM, so the descriptor table keeps its
+       entries. The AHB slave, which ends an access made during the reset
+       with ERROR. The TAP with its instruction and macro number. A start
+       request pending across the reset is acknowledged and never run.
+   * - ``hresetn``, at the next ``hclk`` edge
+     - The AHB slave alone. ``ahb_hreadyout`` is high with OKAY, a read in
+       flight is dropped, and a write already handed to the core may or may
+       not take effect. The slave holds its next request to the core for
+       eight ``hclk`` cycles.
+     - Every register, queue and launch, and the TAP.
+   * - ``trst_n``, at once, with or without ``tck``
+     - The TAP. It goes to Test-Logic-Reset with IDCODE selected, macro
+       number 0 and no start request, and ``tap_tdo`` is low.
+     - The core. A run in progress goes on, and its result reads back
+       through MBIST_STATUS once the TAP is out of reset.
+
+The GPU must keep to these rules when it starts the block:
+
+1. ``rst_n`` stays low for at least two ``clk`` cycles with ``clk``
+   running, because it acts through a two-flop synchronizer with no clear of
+   its own. ``hclk`` runs over at least one rising edge with ``hresetn`` low,
+   and ``hresetn`` is released in step with ``hclk``, as an AHB system does.
+2. The TAP is reset before the core leaves reset, by ``trst_n`` or by five
+   ``tck`` cycles with ``tap_tms`` high. Its start request powers up unknown
+   and could start a BIST run on an unknown macro as soon as the core is out
+   of reset.
+3. Apart from that the three resets may be released in any order. The core
+   leaves reset at the third ``clk`` edge after ``rst_n`` rises. The
+   testbench releases ``trst_n``, then ``rst_n``, then ``hresetn``, and the
+   reset check releases ``rst_n``, ``hresetn`` and ``trst_n`` in that order.
+4. Software waits eight ``hclk`` cycles after the core has left reset before
+   its first access, which otherwise may end with ERROR, then writes the
+   descriptors and sets CTRL.enable.
+
+Timing
+------
+
+Port budgets are the delays outside the block, counted from the mean clock
+arrival at the block's registers rather than from the clock pin. Every
+minimum delay is 0 ps, so the block meets hold with no delay outside it. Inputs
+are driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded with 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside the block
+   * - ``suspK_valid``, ``suspK_data``, ``suspK_ready``
+     - ``clk``
+     - 530 ps
+   * - ``launch_*`` (both directions)
+     - ``clk``
+     - 470 ps
+   * - ``ahb_*`` and ``hresetn``
+     - ``hclk``
+     - 1,000 ps
+   * - ``tap_tdi``, ``tap_tms``, ``tap_tdo``
+     - ``tck``
+     - 40% of the period (8 ns)
+   * - ``scan_in[7:0]``, ``scan_en``, ``test_mode``
+     - ``clk``
+     - 40% of the period (470 ps, and 4 ns in shift)
+   * - ``scan_out[7:0]``
+     - ``hclk``, because each chain ends on an ``hclk`` flop
+     - 40% of the period (800 ps, and 4 ns in shift)
+   * - ``rst_n``
+     - ``clk``
+     - bounded to 1,176 ps, no hold check
+   * - ``trst_n``
+     - ``tck``
+     - bounded to 20 ns, no hold check
+
+The block is timed in four modes, each with its own SDC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Case analysis
+   * - ``func``
+     - ``clk`` 1.176 ns, ``hclk`` 2.0 ns, ``tck`` 20 ns
+     - ``test_mode`` 0, ``scan_en`` 0
+   * - ``shift``
+     - ``clk`` and ``hclk`` 10 ns in phase, ``tck`` 20 ns
+     - ``test_mode`` 1, ``scan_en`` free
+   * - ``capture``
+     - as ``func``
+     - ``test_mode`` 1, ``scan_en`` 0
+   * - ``mbist``
+     - as ``func``
+     - ``test_mode`` 0, ``scan_en`` 0
+
+Setup is timed at the slow corner (SS, 0.63 V, 100 C) and hold at the fast
+one, with 35 ps of setup and 10 ps of hold uncertainty, 5% derate on cells
+and nets and 10% on the SRAMs. Power and drop are judged at the typical
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timing
+     - Setup at SS
+     - Hold at FF
+     - Run
+   * - ``csched_slice``, all four modes
+     - +35.0 ps
+     - +6.8 ps
+     - SO6
+   * - ``csched``, all four modes
+     - +21.2 ps
+     - +22.9 ps
+     - SO10
+   * - ``csched``, the flow's own view after routing
+     - +28.4 ps
+     - +10.8 ps
+     - T30
+   * - flat, the top with its four slices, every mode
+     - +20.3 ps
+     - +11.4 ps
+     - T25, ``make check-flat-timing``
+
+In SO10 the port registers' clocks arrived within 32.1 ps of the mean,
+against 58.8 ps allowed.
+
+Time the block in the GPU with its Liberty views, ``csched_slow.lib`` for
+setup and ``csched_fast.lib`` for hold, and ``csched_typical.lib`` for
+power. Each view was written in a session of its own, and each takes the
+slices by their own view of the same corner. For flat timing, read the top's
+netlist and SPEF, and the slice's netlist with the slice's SPEF read once
+under each of ``u_slice0`` to ``u_slice3``, with the mode's SDC. The top's
+constraints derate only the top's SRAMs, because the top's own sign-off
+sees each slice through its view. Flat timing must add the 10% derate on the
+slices' ``fakeram_256x128`` and ``fakeram7_256x32`` as well, as our flat
+timing check does.
+
+Test
+----
+
+Scan
+~~~~
 
 .. list-table::
    :header-rows: 1
@@ -97,20 +374,138 @@ Test pins
    * - ``tck``, ``trst_n``, ``tap_tdi``, ``tap_tms``, ``tap_tdo``
      - IEEE 1149.1 TAP, also for memory BIST (see :doc:`interface`)
 
+A scan test holds ``test_mode`` at 1 throughout. With ``scan_en`` at 1,
+``clk`` and ``hclk`` pulse together at 10 ns (100 MHz) for as many cycles as
+the longest chain has flops. With ``scan_en`` at 0, capture pulses ``clk`` at
+its functional period of 1.176 ns (launch on capture), and ``hclk`` at 2.0 ns.
+``scan_en`` is timed only in shift, at 10 ns with its 4 ns budget, so a
+whole 10 ns period must separate the clock edge after which it changes from
+the next clock edge. The TAP's registers are not on the chains, and the TAP
+works during shift.
+
 Chain ``k`` enters at ``scan_in[k]`` on the east edge and passes slices 3, 2,
 1 and 0, one segment of 307 flops each, then the top's ``clk`` flops of the
 west region and the channels, and ends with a share of the ``hclk`` flops in
 the east strip, the last of which drives ``scan_out[k]`` next to its pin. A
 lockup latch stands at each slice's exit and where the chain passes from the
 ``clk`` flops to the ``hclk`` flops, five in each chain. The routed top's
-chains hold 1,672 to 1,674 flops, within 0.12% of each other. ASAP7's scan
-flop has only an inverted output, so a chain inverts at every flop whose scan
-input takes the previous flop's ``QN``; the scan shift check counts those
-inversions from the netlist. The TAP's registers are not on the chains.
+chains hold 1,672 to 1,674 flops, within 0.12% of each other (T25). ASAP7's
+scan flop has only an inverted output, so a chain inverts at every flop whose
+scan input takes the previous flop's ``QN``. The chains were shifted through
+the routed netlists in simulation, the slice's alone (``make
+check-scan-slice``) and the top's with its four slices (``make
+check-scan-top``).
 
-The chains were shifted through the routed netlists in simulation, the
-slice's alone (``make check-scan-slice``) and the top's with its four slices
-(``make check-scan-top``).
+``make handoff`` writes ``test_pins.rst`` for each level. It gives every test
+pin with its edge, layer, place and timing in each mode, each chain's flops
+by partition and clock with its lockup latches, first and last element and
+the polarity at ``scan_out``, the TAP instructions, and the number of every
+SRAM for MBIST_SELECT with its instance in the netlist.
+
+Memory BIST through the TAP
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A run needs ``clk`` running (at 850 MHz for an at-speed test), ``test_mode``
+and ``scan_en`` at 0, the core out of reset, CTRL.enable at 0 and STATUS.busy
+at 0. A core reset leaves the block so, and no register write is needed.
+Instructions and data shift in at ``tap_tdi`` least significant bit first.
+``tap_tdo`` changes on the falling edge of ``tck`` and is read on the rising
+edge, bit 0 first. Out of Shift-IR and Shift-DR it is driven low, and it has
+no high-impedance state.
+
+As an example, here is a run on macro 14, state SRAM 1 of slice 0
+(``u_slice0`` / ``u_state1``, 256 x 128). The TAP starts in Run-Test/Idle,
+and every step ends there. TMS is listed one value per rising edge of ``tck``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Action
+     - TAP states (TMS)
+     - TDI, bit 0 first
+     - TDO, bit 0 first
+   * - 1
+     - load MBIST_SELECT (0b0010)
+     - Select-DR-Scan, Select-IR-Scan, Capture-IR, Shift-IR (1, 1, 0, 0),
+       four bits, the last into Exit1-IR (0, 0, 0, 1), Update-IR,
+       Run-Test/Idle (1, 0)
+     - ``0100``
+     - ``1010``, the Capture-IR value 0b0101
+   * - 2
+     - select macro 14
+     - Select-DR-Scan, Capture-DR, Shift-DR (1, 0, 0), five bits, the last
+       into Exit1-DR (0, 0, 0, 0, 1), Update-DR, Run-Test/Idle (1, 0)
+     - ``01110``
+     - the macro selected before (``10110``, 13, in the run)
+   * - 3
+     - load MBIST_START (0b0011)
+     - as step 1
+     - ``1100``
+     - ``1010``
+   * - 4
+     - start
+     - as step 2 with one bit (1)
+     - ``1``
+     - ``0``
+   * - 5
+     - wait
+     - Run-Test/Idle, five ``tck`` cycles in the run (0)
+     -
+     -
+   * - 6
+     - load MBIST_STATUS (0b0100)
+     - as step 1
+     - ``0010``
+     - ``1010``
+   * - 7
+     - poll
+     - as step 2 with 16 bits, repeated until busy is 0 and done is 1
+     - sixteen 0s
+     - ``1000 0000 0000 0000`` while the run goes on
+
+A second scan under MBIST_SELECT reads the number back, which the bench uses
+as a check. The request goes to the core at Update-DR of step 4. In the run
+it rose one ``tck`` cycle later, the controller took it three ``clk``
+cycles after that, and the TAP dropped it once the acknowledge came back. The
+controller was then busy for 2,565 ``clk`` cycles (3.0 us), and the eighth
+status scan after the start returned the result. The status is captured at
+Capture-DR, through a two-flop synchronizer in the ``tck`` domain, so a scan
+that ends just after the run may still read busy, as the seventh did.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - MBIST_STATUS
+     - TDO, bit 0 first
+   * - running
+     - 0x0001 (busy)
+     - ``1000 0000 0000 0000``
+   * - pass
+     - 0x0002 (done)
+     - ``0100 0000 0000 0000``
+   * - fail, first at address 233
+     - 0x0E96 (done, fail, address 233 in bits 11 to 4)
+     - ``0110 1001 0111 0000``
+   * - refused (a start on macro 29)
+     - 0x0008 (refused)
+     - ``0001 0000 0000 0000``
+
+This sequence was run in simulation on the RTL, in the testbench's
+``test=mbist`` run. With the sign-off's fault list, which holds bit 77 of word
+233 at 0 in state SRAM 1 of every slice, macro 14 returned 0x0E96. In a
+second run of the same test with that fault left out of the list, it returned
+0x0002. The refused start on macro 29 returned 0x0008 in both. Sign-off runs
+the same test on the final netlists of both levels, where March C- gives the
+expected result on all 29 macros, injected faults included (SO6, SO10).
+
+Read the result before the core reset that must follow a run, because
+``rst_n`` clears done, fail and the failing address. A run leaves the
+macro's contents undefined, so the core must be reset before traffic, and
+after a run on macro 12 the descriptors must be written again. A start
+while CTRL.enable is 1 or records are held is refused and changes nothing
+else.
 
 Hand-off views
 --------------
@@ -124,6 +519,35 @@ one SDC for each mode, written as plain commands that read without the
 sign-off command's installation and checked against the project's
 constraints (``sdc_check.rst``). ``test_pins.rst`` maps every test pin, scan
 chain, TAP instruction and MBIST macro number, and ``manifest.rst`` names
-each file, what built it, and the commit and run it comes from. The top's
-views take the slices by their own views of the same corner. All SRAM timing
-in them rests on typical-only models, so their figures are estimates.
+each file, what built it, and the commit and run it comes from. The build
+stops at the first of these checks that fails. The kit's SRAMs have no
+layout, so their cells in the GDS are empty, and the GPU's stream must put
+the real macros in their place.
+
+What was not run, and estimates
+-------------------------------
+
+The hand-off files are copies of the signed-off layouts' own files and views
+written from them. None of the following was run on them:
+
+* Timing of the GPU, or of the block alone, with the top's Liberty views,
+  and any comparison of those views with flat timing of the netlist and
+  SPEF. The top's sign-off timed the slices with the slice's views, written
+  by the same script.
+* DRC and LVS of the block in a GPU floorplan, and any check of the LEF
+  against the layout.
+* Simulation of the hand-off netlist itself. The bench ran on the final
+  netlists in sign-off (SO6, SO10), and the TAP sequence above was traced on
+  the RTL only.
+* Test patterns. None were generated, scan shift was simulated but capture
+  was not, and fault coverage is not measured.
+* Dynamic drop. Only static drop was judged.
+
+The SRAMs' Liberty is typical only (0.7 V, 25 C), so every figure that rests
+on it is an estimate:
+
+* SRAM timing in the slow and fast views, and every path through an SRAM,
+  which sign-off times with a 10% derate.
+* Every power figure. Sign-off adds 6 mW for each 256x128 SRAM and 2 mW for
+  each other one to the kit's internal power.
+* Every drop figure, since it rests on that power.
