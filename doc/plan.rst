@@ -571,10 +571,11 @@ because M9 is thin (0.4 ohm a square in sign-off).
 
 The limit is 3% static drop per rail at 1.25 times the heavier of full-rate
 traffic and scan shift. Drop scales with current, and at the measured workload
-power the limit is 3% / 1.25 = 2.4%, or 15 mV of the 0.63 V supply. The drops
-of the two levels add, and we share the 2.4% out as 2.0% (12.6 mV) for the
-top, from the bumps to the slice pins, and 0.4% (2.5 mV) for each slice, from
-its pins to its cells. Macros count at 6 mW for each 256x128 and 2 mW for each
+power the limit is 3% / 1.25 = 2.4%. Sign-off judges power and drop at the
+typical corner, so the percentages are of its 0.7 V supply, and 2.4% is
+16.8 mV. The drops of the two levels add, and we share the 2.4% out as 2.0%
+(14.0 mV) for the top, from the bumps to the slice pins, and 0.4% (2.8 mV)
+for each slice, from its pins to its cells. Macros count at 6 mW for each 256x128 and 2 mW for each
 other SRAM, which is 16 mW per slice and 26 mW at the top. Sign-off adds these
 figures to the internal power in the fakeram Liberty, which errs on the safe
 side. Power and drop are judged at full rate, over the steady window of the
