@@ -122,3 +122,5 @@ extract_wires 5_2_route_eco_after
 puts "route_eco: after repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+source $::env(FLOW_DIR)/csched/route_stubs.tcl
