@@ -56,7 +56,7 @@ define handoff_views
 test -s $(HANDOFF_DIR)/$(1)/$(1).lef
 endef
 
-# One SDC a mode, written in the routed session with the slow and fast
+# One SDC a mode, written in the plain timer with the slow and fast
 # corners. The plain timer then times the netlist under the project SDC and
 # under the written one, two sessions at a time, and every endpoint's slack
 # must agree.
@@ -66,9 +66,9 @@ define handoff_sdcs
 @for mode in $(HANDOFF_MODES); do \
 	echo "handoff: $(1) $$mode"; \
 	DESIGN=$(1) MODE=$$mode SLOW_LIBS="$(call handoff_libs,$(1),slow)" FAST_LIBS="$(call handoff_libs,$(1),fast)" \
-	DB=$(HANDOFF_$(1)_DB) SPEF=$(HANDOFF_$(1)_FINAL)/final.spef SDC=$(PROJECT_DIR)/constraints/$(1).sdc \
-	OUT=$(HANDOFF_DIR)/$(1)/$(1)_$$mode.sdc \
-	$(call run_layout_script,$(PROJECT_DIR)/scripts/handoff_sdc.tcl,$(HANDOFF_DIR)/$(1)/logs/sdc_$$mode.log) \
+	NETLIST=$(HANDOFF_$(1)_FINAL)/final.v SPEF=$(HANDOFF_$(1)_FINAL)/final.spef SDC=$(PROJECT_DIR)/constraints/$(1).sdc \
+	OUT=$(HANDOFF_DIR)/$(1)/$(1)_$$mode.sdc timeout 3600 $(HANDOFF_STA) -no_init -no_splash -exit \
+	$(PROJECT_DIR)/scripts/handoff_sdc.tcl > $(HANDOFF_DIR)/$(1)/logs/sdc_$$mode.log 2>&1 \
 	|| { grep "HANDOFF SDC FAIL" $(HANDOFF_DIR)/$(1)/logs/sdc_$$mode.log; \
 	echo "handoff: $(1) $$mode SDC failed, see $(HANDOFF_DIR)/$(1)/logs/sdc_$$mode.log"; exit 1; }; \
 	pids=""; for source in project handoff; do \

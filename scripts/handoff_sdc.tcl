@@ -1,4 +1,7 @@
-# Hand-off SDC of one mode, written from the project SDC in the routed session
+# Hand-off SDC of one mode, written from the project SDC in the plain timer
+
+# The timer resolves the port budgets' reference pins as the sign-off's own
+# timing does. The layout tool's session picked another pin 0.06 ps away.
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
@@ -7,7 +10,8 @@ foreach lib $::env(SLOW_LIBS) {
 foreach lib $::env(FAST_LIBS) {
     read_liberty -corner fast $lib
 }
-read_db $::env(DB)
+read_verilog $::env(NETLIST)
+link_design $::env(DESIGN)
 read_spef -corner slow $::env(SPEF)
 read_spef -corner fast $::env(SPEF)
 
@@ -15,13 +19,12 @@ read_spef -corner fast $::env(SPEF)
 set counted {create_clock set_case_analysis set_false_path set_max_delay set_min_delay
     set_multicycle_path set_clock_groups set_disable_timing set_timing_derate set_clock_uncertainty
     set_input_delay set_output_delay set_load}
+proc count_call {command args} {
+    incr ::calls($command)
+}
 foreach command $counted {
     set calls($command) 0
-    rename $command ::handoff_real_$command
-    proc $command {args} [format {
-        incr ::calls(%1$s)
-        uplevel 1 [list ::handoff_real_%1$s {*}$args]
-    } $command]
+    trace add execution $command enter [list count_call $command]
 }
 
 # Port budgets count from the mean clock arrival of the built tree at both
@@ -32,8 +35,7 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 foreach command $counted {
-    rename $command {}
-    rename ::handoff_real_$command $command
+    trace remove execution $command enter [list count_call $command]
 }
 
 set raw $::env(OUT).raw
