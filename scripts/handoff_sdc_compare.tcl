@@ -41,14 +41,42 @@ proc report_lines {report} {
     }
 }
 
-proc endpoints {report} {
-    set count 0
-    foreach line [split [slurp $report] \n] {
-        if {[regexp {\((MET|VIOLATED)\)$} $line]} {
-            incr count
+# Endpoint lines of a report: {endpoint#occurrence {required arrival slack}}.
+# Any other line that is not a header, a rule or blank is an unparsed line.
+proc endpoint_slacks {report} {
+    set found [dict create]
+    set seen [dict create]
+    foreach line [report_lines $report] {
+        if {[regexp {^(\S+) \(\S+\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> \
+                endpoint required arrival slack]} {
+            dict incr seen $endpoint
+            dict set found "$endpoint#[dict get $seen $endpoint]" [list $required $arrival $slack]
+        } elseif {[string trim $line] ne "" && ![regexp {^(max_delay|min_delay|Endpoint|-+$|\s+Required)} $line]} {
+            puts "SDC CHECK FAIL unparsed line in $report: [string range $line 0 100]"
+            exit 1
         }
     }
-    return $count
+    return $found
+}
+
+# Two sessions' figures agree when each differs by no more than the
+# reports' last digit, twice: the two SDCs give the same numbers in another
+# order, and the timer's sums then round apart in the last place.
+set tolerance 0.002
+proc differences {reference written} {
+    set worst 0.0
+    set missing 0
+    dict for {key figures} $reference {
+        if {![dict exists $written $key]} {
+            incr missing
+            continue
+        }
+        foreach a $figures b [dict get $written $key] {
+            set worst [expr {max($worst, abs($a - $b))}]
+        }
+    }
+    incr missing [llength [lmap key [dict keys $written] { if {[dict exists $reference $key]} continue; set key }]]
+    list $missing $worst
 }
 
 set design $::env(DESIGN)
@@ -69,20 +97,32 @@ foreach mode $::env(MODES) {
         foreach side {max min} {
             set reference ${mode}_project.$corner.$side.rpt
             set written ${mode}_handoff.$corner.$side.rpt
-            set count($side) [endpoints $reference]
-            if {[report_lines $reference] ne [report_lines $written]} {
+            set reference_slacks [endpoint_slacks $reference]
+            set count($side) [dict size $reference_slacks]
+            lassign [differences $reference_slacks [endpoint_slacks $written]] missing worst
+            set largest($side) $worst
+            if {$count($side) == 0} {
                 set same 0
-                lappend failures "$mode $corner $side: endpoint slacks differ ($reference, $written)"
+                lappend failures "$mode $corner $side: no endpoint in $reference"
+            }
+            if {$missing > 0 || $worst > $tolerance} {
+                set same 0
+                lappend failures [format "%s %s %s: %d endpoints in one report only, figures up to %.3f ps apart (%s, %s)" \
+                    $mode $corner $side $missing $worst $reference $written]
             }
         }
-        if {$slack(project,$corner) ne $slack(handoff,$corner)} {
-            set same 0
-            lappend failures "$mode $corner: worst slack $slack(project,$corner) against $slack(handoff,$corner)"
+        foreach project_figure $slack(project,$corner) handoff_figure $slack(handoff,$corner) {
+            if {abs($project_figure - $handoff_figure) > $tolerance} {
+                set same 0
+                lappend failures "$mode $corner: worst slack $slack(project,$corner) against $slack(handoff,$corner)"
+                break
+            }
         }
         lassign $slack(project,$corner) project_setup project_hold
         lassign $slack(handoff,$corner) handoff_setup handoff_hold
         lappend rows [list $mode $corner $project_setup $handoff_setup $project_hold $handoff_hold \
-            "$count(max) / $count(min)" [expr {$same ? "same" : "differs"}]]
+            "$count(max) / $count(min)" [format %.3f [expr {max($largest(max), $largest(min))}]] \
+            [expr {$same ? "same" : "differs"}]]
     }
 }
 
@@ -96,10 +136,11 @@ puts $output "Each mode's routed netlist and SPEF were timed twice in the plain 
 puts $output "the slow and fast corners loaded together. The first session read the project"
 puts $output "SDC, which sources the sign-off's procedures for the mean clock arrival, and"
 puts $output "the second the hand-off SDC alone."
-puts $output "\"Same\" means equal worst slacks and an equal slack at every endpoint, setup"
-puts $output "and hold. Slacks are in ps."
+puts $output "\"Same\" means the same endpoints in both, and worst slacks and every endpoint's"
+puts $output "required time, arrival and slack within $tolerance ps, twice the reports' last digit,"
+puts $output "setup and hold. Times are in ps."
 puts $output ""
-set header {Mode Corner {Setup, project} {Setup, hand-off} {Hold, project} {Hold, hand-off} {Endpoints (setup / hold)} Result}
+set header {Mode Corner {Setup, project} {Setup, hand-off} {Hold, project} {Hold, hand-off} {Endpoints (setup / hold)} {Largest difference} Result}
 set widths {}
 foreach column $header {
     lappend widths [string length $column]
