@@ -3,6 +3,7 @@
 # Builds both levels to GDS, runs the sign-off command on the slice and then
 # on the top, one whole run at a time, and then the project's own checks.
 # Every step runs, and the target fails at the end if any step failed.
+# make release then applies the release bars to the same layouts.
 
 SIGNOFF_DIR := $(PROJECT_DIR)/build/signoff
 SIGNOFF_JOBS := 4
@@ -29,3 +30,16 @@ signoff:
 		echo "$$verdict $$step" | tee -a $(SIGNOFF_DIR)/summary.txt; \
 	done
 	@! grep -q -v '^PASS ' $(SIGNOFF_DIR)/summary.txt
+
+# Release bars on the layouts that make signoff built, one level at a time:
+# nothing may be open. Each verdict line goes to release.txt.
+.PHONY: release
+release:
+	@mkdir -p $(SIGNOFF_DIR)
+	@rm -f $(SIGNOFF_DIR)/release.txt
+	@for level in csched_slice csched; do \
+		signoff run signoff/$$level.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/release_$$level \
+			> $(SIGNOFF_DIR)/release_$$level.out 2>&1; \
+		tail -n 1 $(SIGNOFF_DIR)/release_$$level.out | tee -a $(SIGNOFF_DIR)/release.txt; \
+	done
+	@! grep -q -v '^SIGNOFF PASS' $(SIGNOFF_DIR)/release.txt
