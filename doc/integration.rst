@@ -78,7 +78,7 @@ that a VDD bump is centred 12.5 um from the block's west edge and 30.1 um
 from its south edge. The other rail's bumps then stand at (12.5, 80.1) um and
 (62.5, 30.1) um, and the pattern repeats every 100 um along the strip. At
 that phase the top drops 1.89% at full rate against its 2.0% share (run T30,
-the layout of SO11). Over one period of the pattern the drop depends on
+the layout that SO11 and SO13 rebuilt). Over one period of the pattern the drop depends on
 where the array falls:
 
 .. list-table::
@@ -108,7 +108,7 @@ times full rate (2.4% at full rate) still holds there, but the top's 2.0%
 share does not. The GPU floorplan should therefore place the block at one of
 the 22 phases that meet 2.0%. Each figure is the sign-off's drop analysis
 with only the feed points moved (``scripts/bump_phase.py``), and the run
-record of T26 to SO11 lists every phase.
+record of T26 to SO14 lists every phase.
 
 Supply
 ------
@@ -135,13 +135,13 @@ the drop was judged with it.
      - Scan shift
      - Run
    * - ``csched`` with four slices, at its bumps
-     - 245.83 mW
-     - 113.96 mW
-     - SO10, ``make check-shift-power-top``
+     - 242.38 mW
+     - 113.55 mW
+     - SO13, ``make check-shift-power-top``
    * - ``csched_slice``, each, at its pins
      - 31.74 mW
      - 18.65 mW
-     - SO6, ``make check-shift-power``
+     - SO13, ``make check-shift-power``
 
 The limit is 3% static drop per rail at 1.25 times the heavier power, which is
 2.4% at full rate. The drops of the two levels add, so the 2.4% is shared out
@@ -156,16 +156,16 @@ between them:
      - Run
    * - top, 2.0%
      - from the bumps to the slices' pins
-     - 1.97%, layout T25 at the judged phase
-     - SO10
+     - 1.89% (VSS) and 1.87% (VDD) at the judged phase
+     - SO13
    * - top, 2.0%
      - from the bumps to the slices' pins
-     - 1.89% at the judged phase, 2.38% at the worst phase
+     - 2.38% at the worst phase, 22 of 32 phases within 2.0%
      - T30
    * - slice, 0.4%
      - from the slice's pins to its cells
      - 0.160%
-     - SO6
+     - SO13
 
 Clocks and resets
 -----------------
@@ -197,7 +197,7 @@ Clocks and resets
 The three clocks are asynchronous to each other outside shift. In shift the
 GPU must bring ``clk`` and ``hclk`` to the pins in phase, from one source. A
 chain of buffers at the ``hclk`` pin brings the ``hclk`` registers to the
-``clk`` registers' latency, about 448 ps against 456 ps at SS (run T28, the
+``clk`` registers' latency, about 427 ps against 452 ps at SS (run SO13, the
 sign-off's clock check). The Liberty views carry the block's insertion delay
 in their arcs, with no source latency.
 
@@ -325,21 +325,17 @@ corner.
    * - ``csched_slice``, all four modes
      - +35.0 ps
      - +6.8 ps
-     - SO6
+     - SO13
    * - ``csched``, all four modes
-     - +21.2 ps
-     - +22.9 ps
-     - SO10
-   * - ``csched``, the flow's own view after routing
-     - +28.4 ps
-     - +10.8 ps
-     - T30
+     - +31.1 ps
+     - +11.3 ps
+     - SO13
    * - flat, the top with its four slices, every mode
-     - +20.3 ps
-     - +11.4 ps
-     - T25, ``make check-flat-timing``
+     - +42.4 ps
+     - +10.5 ps
+     - SO13, ``make check-flat-timing``
 
-In SO10 the port registers' clocks arrived within 32.1 ps of the mean,
+In SO13 the port registers' clocks arrived within 43.8 ps of the mean,
 against 58.8 ps allowed.
 
 Time the block in the GPU with its Liberty views, ``csched_slow.lib`` for
@@ -389,7 +385,7 @@ west region and the channels, and ends with a share of the ``hclk`` flops in
 the east strip, the last of which drives ``scan_out[k]`` next to its pin. A
 lockup latch stands at each slice's exit and where the chain passes from the
 ``clk`` flops to the ``hclk`` flops, five in each chain. The routed top's
-chains hold 1,672 to 1,674 flops, within 0.12% of each other (T25). ASAP7's
+chains hold 1,672 to 1,674 flops, within 0.12% of each other (SO13). ASAP7's
 scan flop has only an inverted output, so a chain inverts at every flop whose
 scan input takes the previous flop's ``QN``. The chains were shifted through
 the routed netlists in simulation, the slice's alone (``make
@@ -498,7 +494,7 @@ This sequence was run in simulation on the RTL, in the testbench's
 second run of the same test with that fault left out of the list, it returned
 0x0002. The refused start on macro 29 returned 0x0008 in both. Sign-off runs
 the same test on the final netlists of both levels, where March C- gives the
-expected result on all 29 macros, injected faults included (SO6, SO10).
+expected result on all 29 macros, injected faults included (SO13).
 
 Read the result before the core reset that must follow a run, because
 ``rst_n`` clears done, fail and the failing address. A run leaves the
@@ -537,7 +533,7 @@ written from them. None of the following was run on them:
 * DRC and LVS of the block in a GPU floorplan, and any check of the LEF
   against the layout.
 * Simulation of the hand-off netlist itself. The bench ran on the final
-  netlists in sign-off (SO6, SO10), and the TAP sequence above was traced on
+  netlists in sign-off (SO13), and the TAP sequence above was traced on
   the RTL only.
 * Test patterns. None were generated, scan shift was simulated but capture
   was not, and fault coverage is not measured.

@@ -717,9 +717,9 @@ The sign-off limits set ``cells`` at twice each level's estimate (48,000 and
 34,000), because synthesis settings alone move the count by half, and the
 synthesized netlist may reach 1.5 times that figure. At ``IDS_PER_SLICE`` =
 32, the top of its range, the design came out well under the estimate. A
-slice synthesizes to 11,951 cells and the top to 12,210, and the routed
-layout of run T30 (signed off in SO11) holds the cells below, counted by
-``make census``. Nothing was added for size and no function was cut, so the
+slice synthesizes to 11,947 cells and the top to 12,193 (sign-off's count,
+SO13), and the routed layout of run T30, which the clean runs SO11 and SO13
+rebuilt, holds the cells below, counted by ``make census``. Nothing was added for size and no function was cut, so the
 planned sizes are now these measured figures, with the estimate kept in the
 table above.
 

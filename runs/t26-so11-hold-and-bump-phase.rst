@@ -1,10 +1,10 @@
-T26 to T32 and SO11: the top's hold buffers and the bump phase
-===============================================================
+T26 to T32 and SO11 to SO14: the top's hold buffers and the bump phase
+======================================================================
 
 The routed top of T25 held 12,955 hold buffers in about 40,000 of its own
 cells, and its static drop met the top's 2.0% share only with the package's
 bump array at one phase. The runs below took both to their causes. T30 is
-the layout that the clean sign-off run SO11 rebuilt and judged.
+the layout that the clean sign-off runs SO11 and SO13 rebuilt and judged.
 
 Hold buffers by class
 ---------------------
@@ -429,3 +429,80 @@ descriptor table in the south-west corner is next (2.19% at 75 um east and
 12.5 um north). The judged phase reads 1.89%.
 
 Supply figures at the judged phase are SO11's.
+
+The clean sign-off
+------------------
+
+Each run below is ``make signoff`` from a clean clone with an empty
+``build/``, at 8 threads in the flow and ``-j 8`` in the sign-off command.
+
+SO11 ran at 8bf52a7. The slice passed its whole sign-off, and the top's
+layout came out byte for byte as T30's. Every check of the top's run passed
+but drc, which found three M7.W.3 violations: pieces of the west region's
+0.576 um M7 straps, 0.5 um long, left between the descriptor table's halo and
+the core's edge. They carry no current. Commit 592e2f2 took such stubs out
+of the grid once it was built.
+
+SO12 ran at 592e2f2 on a new machine. The slice gave the same figures again,
+but the top stopped at global routing (GRT-0116):
+
+::
+
+    Total          5380038       1837668           34.16%             8 /  3 / 3281
+    [WARNING GRT-9012] 11% of the die asks for more than detailed routing can fill,
+      up to 149% near (330.6, 96.9) um. ... it is unlikely to close
+
+The congested gcells lay in the north band over slices 1 and 2 and in the
+south band over slice 0, where the suspend records run along the strip.
+Only the grid had changed, but the grid is an input of placement, and the
+placer's routing estimate then gave another placement. The same flow at
+8bf52a7 on the new machine routed (1,240 against 3,281), gave T30's slack
+after the routed repair (+28.4 ps setup, +10.8 ps hold), and its census gave
+T30's 6,240 hold buffers and 32,853 placed cells. Commit b0218e5 therefore
+takes the stubs out at the end of the routed repair instead, and the layout
+before that step is 8bf52a7's. The top's routing margin is thin, and this
+stands in the README's open list.
+
+SO13 ran at b0218e5 in 59 minutes. The slice passed (29 checks), and the
+project's checks all passed. The top passed 29 checks, drc among them with no
+violation, and failed one:
+
+::
+
+    FAIL  record       27 of 28 items passed, 0 s
+            fail cell_area_um2: 4348.9, recorded as 5119.5 (within 102)
+    SIGNOFF FAIL csched (not signed off): 29 passed; failed: record; ...
+
+The recorded figures (``runs/signoff.csv``) were SO10's, on T25, and the
+hold buffers that T26 to T30 removed took 15% of the top's cell area. SO14
+ran the top's sign-off with ``--record`` on SO13's layout to record its
+figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SO10 (T25)
+     - SO13 (T30 without the stubs)
+   * - Setup, hold (ps)
+     - +21.2, +22.9
+     - +31.1, +11.3
+   * - Cell area of the top's own cells (um2)
+     - 5,119.5
+     - 4,348.9
+   * - Wire length (um)
+     - 1,006,880
+     - 988,630
+   * - Power at full rate, with four slices (mW, estimate)
+     - 245.8
+     - 242.4
+   * - Static drop at the judged phase (estimate)
+     - 1.97%
+     - 1.89% (VSS, in ``u_slice0``), VDD 1.87%
+   * - Port registers from the mean clock arrival (ps)
+     - 32.1
+     - 43.8 (at most 58.8)
+   * - DRC
+     - 0
+     - 0
+
