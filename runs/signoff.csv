@@ -8,23 +8,23 @@ csched,bench_random_records_per_cycle,2.583
 csched,bench_skew_id_records_per_cycle,1.1669
 csched,bench_skew_slice_records_per_cycle,1.0893
 csched,bench_starved_wave_latency_cycles,239
-csched,bench_storage_full_records_held,2184
+csched,bench_storage_full_records_held,2182
 csched,bench_suspend_records_per_cycle,4
 csched,bench_workload_window_end_ns,7340
 csched,bench_workload_window_start_ns,3813.18
-csched,cell_area_um2,5119.52
+csched,cell_area_um2,4348.88
 csched,core_area_um2,71217.1
 csched,die_area_um2,71407.5
 csched,excepted_endpoints,1180
 csched,exceptions,11
-csched,hold_slack_ns,0.022873
+csched,hold_slack_ns,0.011275
 csched,max_delays_ns,21.176
 csched,period_ns,1.176
-csched,power_mw,245.831
-csched,setup_slack_ns,0.021166
+csched,power_mw,242.377
+csched,setup_slack_ns,0.031095
 csched,synth_cells,12193
 csched,timed_endpoints,49973
-csched,wire_length_um,1.00688e+06
+csched,wire_length_um,988631
 csched_slice,bench_beats_per_full_wave,8
 csched_slice,bench_cycles,7994
 csched_slice,bench_launch_lanes_per_cycle,4
