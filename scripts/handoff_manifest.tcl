@@ -50,10 +50,10 @@ set files [list \
     ${level}_slow.lib "timing model at SS" "flow/common/views.tcl in the layout tool, a session of its own" \
     ${level}_typical.lib "timing model at TT" "flow/common/views.tcl in the layout tool, a session of its own" \
     ${level}_fast.lib "timing model at FF" "flow/common/views.tcl in the layout tool, a session of its own" \
-    ${level}_func.sdc "constraints of mission mode" "scripts/handoff_sdc.tcl in the layout tool" \
-    ${level}_shift.sdc "constraints of scan shift" "scripts/handoff_sdc.tcl in the layout tool" \
-    ${level}_capture.sdc "constraints of scan capture" "scripts/handoff_sdc.tcl in the layout tool" \
-    ${level}_mbist.sdc "constraints of memory BIST" "scripts/handoff_sdc.tcl in the layout tool" \
+    ${level}_func.sdc "constraints of mission mode" "scripts/handoff_sdc.tcl in the plain timer" \
+    ${level}_shift.sdc "constraints of scan shift" "scripts/handoff_sdc.tcl in the plain timer" \
+    ${level}_capture.sdc "constraints of scan capture" "scripts/handoff_sdc.tcl in the plain timer" \
+    ${level}_mbist.sdc "constraints of memory BIST" "scripts/handoff_sdc.tcl in the plain timer" \
     sdc_check.rst "timing under the project SDC and the hand-off SDC of each mode" \
         "scripts/handoff_sdc_check.tcl in the plain timer, then scripts/handoff_sdc_compare.tcl" \
     test_pins.rst "test pins, scan chains, TAP instructions and SRAM numbers" "scripts/test_pin_map.py" \
@@ -204,15 +204,17 @@ append text "an estimate. The SRAM cells in the stream are empty abstracts, as t
 append text "gives them.\n\n"
 append text [wrap $views] \n
 append text [heading Constraints -] \n
-append text "Each mode's SDC was written after the project SDC had been read in the routed\n"
-append text "session with the slow and fast corners and the SPEF loaded. The port budgets,\n"
+append text "Each mode's SDC was written after the project SDC had been read in the plain\n"
+append text "timer, with the routed netlist, the slow and fast corners and the SPEF loaded, as\n"
+append text "the sign-off's timing reads it. The port budgets,\n"
 append text "which the project SDC refers to the mean clock arrival of the built tree, are\n"
 append text "written as plain delays with the register clock pin nearest that mean as the\n"
 append text "reference pin, so that the files need nothing of the sign-off's installation.\n"
 append text "The driving cells are written without their library name, so that each file\n"
 append text "also reads in a session of one corner. sdc_check.rst shows that each file\n"
-append text "gives the same slack at every endpoint as the project SDC, at the slow and\n"
-append text "fast corners. Read the SPEF before the SDC, as the sign-off does.\n\n"
+append text "gives the same required time, arrival and slack at every endpoint as the\n"
+append text "project SDC, within 0.002 ps, at the slow and fast corners. Read the SPEF before\n"
+append text "the SDC, as the sign-off does.\n\n"
 append text "The slacks in sdc_check.rst come from sessions that hold both corners and the\n"
 append text "flow's SPEF, so they can differ by a few ps from the sign-off's, which times one\n"
 append text "corner a session with its own extraction and picks the reference pin for that\n"
