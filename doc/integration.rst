@@ -78,7 +78,7 @@ that a VDD bump is centred 12.5 um from the block's west edge and 30.1 um
 from its south edge. The other rail's bumps then stand at (12.5, 80.1) um and
 (62.5, 30.1) um, and the pattern repeats every 100 um along the strip. At
 that phase the top drops 1.89% at full rate against its 2.0% share (run T30,
-the layout that SO11 and SO13 rebuilt). Over one period of the pattern the drop depends on
+the layout that SO11, SO13 and R1 rebuilt). Over one period of the pattern the drop depends on
 where the array falls:
 
 .. list-table::
@@ -137,11 +137,11 @@ the drop was judged with it.
    * - ``csched`` with four slices, at its bumps
      - 242.38 mW
      - 113.55 mW
-     - SO13, ``make check-shift-power-top``
+     - R1, ``make check-shift-power-top``
    * - ``csched_slice``, each, at its pins
      - 31.74 mW
      - 18.65 mW
-     - SO13, ``make check-shift-power``
+     - R1, ``make check-shift-power``
 
 The limit is 3% static drop per rail at 1.25 times the heavier power, which is
 2.4% at full rate. The drops of the two levels add, so the 2.4% is shared out
@@ -157,7 +157,7 @@ between them:
    * - top, 2.0%
      - from the bumps to the slices' pins
      - 1.89% (VSS) and 1.87% (VDD) at the judged phase
-     - SO13
+     - R1
    * - top, 2.0%
      - from the bumps to the slices' pins
      - 2.38% at the worst phase, 22 of 32 phases within 2.0%
@@ -165,7 +165,7 @@ between them:
    * - slice, 0.4%
      - from the slice's pins to its cells
      - 0.160%
-     - SO13
+     - R1
 
 Clocks and resets
 -----------------
@@ -197,7 +197,7 @@ Clocks and resets
 The three clocks are asynchronous to each other outside shift. In shift the
 GPU must bring ``clk`` and ``hclk`` to the pins in phase, from one source. A
 chain of buffers at the ``hclk`` pin brings the ``hclk`` registers to the
-``clk`` registers' latency, about 427 ps against 452 ps at SS (run SO13, the
+``clk`` registers' latency, about 427 ps against 452 ps at SS (run R1, the
 sign-off's clock check). The Liberty views carry the block's insertion delay
 in their arcs, with no source latency.
 
@@ -325,17 +325,17 @@ corner.
    * - ``csched_slice``, all four modes
      - +35.0 ps
      - +6.8 ps
-     - SO13
+     - R1
    * - ``csched``, all four modes
      - +31.1 ps
      - +11.3 ps
-     - SO13
+     - R1
    * - flat, the top with its four slices, every mode
      - +42.4 ps
      - +10.5 ps
-     - SO13, ``make check-flat-timing``
+     - R1, ``make check-flat-timing``
 
-In SO13 the port registers' clocks arrived within 43.8 ps of the mean,
+In R1 the port registers' clocks arrived within 43.8 ps of the mean,
 against 58.8 ps allowed.
 
 Time the block in the GPU with its Liberty views, ``csched_slow.lib`` for
@@ -385,7 +385,7 @@ west region and the channels, and ends with a share of the ``hclk`` flops in
 the east strip, the last of which drives ``scan_out[k]`` next to its pin. A
 lockup latch stands at each slice's exit and where the chain passes from the
 ``clk`` flops to the ``hclk`` flops, five in each chain. The routed top's
-chains hold 1,672 to 1,674 flops, within 0.12% of each other (SO13). ASAP7's
+chains hold 1,672 to 1,674 flops, within 0.12% of each other (R1). ASAP7's
 scan flop has only an inverted output, so a chain inverts at every flop whose
 scan input takes the previous flop's ``QN``. The chains were shifted through
 the routed netlists in simulation, the slice's alone (``make
@@ -494,7 +494,7 @@ This sequence was run in simulation on the RTL, in the testbench's
 second run of the same test with that fault left out of the list, it returned
 0x0002. The refused start on macro 29 returned 0x0008 in both. Sign-off runs
 the same test on the final netlists of both levels, where March C- gives the
-expected result on all 29 macros, injected faults included (SO13).
+expected result on all 29 macros, injected faults included (R1).
 
 Read the result before the core reset that must follow a run, because
 ``rst_n`` clears done, fail and the failing address. A run leaves the
@@ -506,8 +506,9 @@ else.
 Hand-off views
 --------------
 
-``make handoff HANDOFF_RUN=RUN`` builds the hand-off views of both levels
-from the layouts that sign-off run ``RUN`` judged, each into
+The views of release 1.0 come from run R1. ``make handoff HANDOFF_RUN=RUN``
+builds the hand-off views of both levels from the layouts that sign-off run
+``RUN`` judged, each into
 ``build/handoff/LEVEL/``: GDS (the top's with the slice merged in), DEF, LEF,
 the final netlist, SPEF, Liberty at the slow, typical and fast corners, each
 written in a session of its own from constraints without driving cells, and
@@ -533,7 +534,7 @@ written from them. None of the following was run on them:
 * DRC and LVS of the block in a GPU floorplan, and any check of the LEF
   against the layout.
 * Simulation of the hand-off netlist itself. The bench ran on the final
-  netlists in sign-off (SO13), and the TAP sequence above was traced on
+  netlists in sign-off (R1), and the TAP sequence above was traced on
   the RTL only.
 * Test patterns. None were generated, scan shift was simulated but capture
   was not, and fault coverage is not measured.

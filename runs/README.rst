@@ -541,4 +541,6 @@ Records
   region and the runs that judged it.
 * :doc:`t26-so11-hold-and-bump-phase`: the top's hold buffers by class and
   their causes, the drop over every phase of the bump array, and the clean
-  sign-off run of both levels.
+  sign-off runs SO11 to SO14.
+* :doc:`r1-release`: the release run of release 1.0, with its sign-off,
+  hand-off views and release bars.

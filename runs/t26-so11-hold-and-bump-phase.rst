@@ -475,8 +475,17 @@ violation, and failed one:
 
 The recorded figures (``runs/signoff.csv``) were SO10's, on T25, and the
 hold buffers that T26 to T30 removed took 15% of the top's cell area. SO14
-ran the top's sign-off with ``--record`` on SO13's layout to record its
-figures.
+ran the top's sign-off with ``--record`` on SO13's layout, which wrote its
+figures to ``runs/signoff.csv`` (commit e2d412c) and passed every other check
+in 28 minutes:
+
+::
+
+    N/A   record       26 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS csched: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The release run R1 then rebuilt both levels from a clean clone of e2d412c
+(see its own record).
 
 .. list-table::
    :header-rows: 1
