@@ -212,3 +212,4 @@ include timing.mk
 include signoff.mk
 include census.mk
 include handoff.mk
+include eco.mk
