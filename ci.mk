@@ -61,6 +61,7 @@ ci-check-floorplan: check-floorplan
 
 # Suspend-to-count latency, probed inside the slices in an RTL simulation
 LATENCY_DIR := $(PROJECT_DIR)/build/latency
+LATENCY_SOURCES ?= $(addprefix $(PROJECT_DIR)/,$(wildcard rtl/*.v models/*.v))
 
 .PHONY: check-latency
 check-latency:
@@ -68,7 +69,7 @@ check-latency:
 	mkdir -p $(LATENCY_DIR)
 	cd $(LATENCY_DIR) && timeout 1800 $(SIM_VERILATE) --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
 		--top-module csched_latency_tb $(PROJECT_DIR)/tests/latency/csched_latency_tb.sv \
-		$(addprefix $(PROJECT_DIR)/,$(wildcard rtl/*.v models/*.v)) -o latency > build.log 2>&1 || { tail -20 build.log; exit 1; }
+		$(LATENCY_SOURCES) -o latency > build.log 2>&1 || { tail -20 build.log; exit 1; }
 	cd $(LATENCY_DIR) && timeout 600 ./obj_dir/latency | tee run.log; [ $${PIPESTATUS[0]} -eq 0 ]
 	grep -q '^LATENCY PASS' $(LATENCY_DIR)/run.log
 

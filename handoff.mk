@@ -6,12 +6,26 @@ HANDOFF_MODES := func shift capture mbist
 HANDOFF_THREADS := 4
 HANDOFF_RUN ?=
 
-# Inputs. They are only read, and each can point at a frozen copy.
+# Inputs, release 1.1's layouts unless RELEASE=1.0. They are only read, and
+# each can point at a frozen copy.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
 HANDOFF_SLICE_FINAL ?= $(BUILD)/csched_slice/final
 HANDOFF_SLICE_DB ?= $(csched_slice_RESULTS)/6_final.odb
 HANDOFF_TOP_FINAL ?= $(BUILD)/csched/final
 HANDOFF_TOP_DB ?= $(csched_RESULTS)/6_final.odb
 HANDOFF_SLICE_VIEWS ?= $(SLICE_VIEWS)
+HANDOFF_RTL ?= $(PROJECT_DIR)/rtl
+HANDOFF_SIGNOFF_SUFFIX ?=
+else
+HANDOFF_SLICE_FINAL ?= $(ECO_SLICE)/final
+HANDOFF_SLICE_DB ?= $(ECO_SLICE)/eco_route.odb
+HANDOFF_TOP_FINAL ?= $(ECO_TOP)/final
+HANDOFF_TOP_DB ?= $(ECO_TOP)/eco_route.odb
+HANDOFF_SLICE_VIEWS ?= $(ECO_SLICE_VIEWS)
+HANDOFF_RTL ?= $(ECO_SRC)/rtl
+HANDOFF_SIGNOFF_SUFFIX ?= _eco1
+endif
 
 .PHONY: handoff handoff-slice handoff-top views-top
 handoff handoff-slice handoff-top views-top: THREADS := $(HANDOFF_THREADS)
@@ -147,7 +161,7 @@ export HANDOFF_GDS_CHECK
 define handoff_test_pins
 python3 $(PROJECT_DIR)/scripts/test_pin_map.py --top $(1) --def $(HANDOFF_DIR)/$(1)/$(1).def \
 	--netlist $(HANDOFF_DIR)/$(1)/$(1).v $(if $(filter csched,$(1)),--netlist $(HANDOFF_SLICE_FINAL)/final.v) \
-	--rtl $(PROJECT_DIR)/rtl $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc) \
+	--rtl $(HANDOFF_RTL) $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc) \
 	--out $(HANDOFF_DIR)/$(1)/test_pins.rst
 endef
 
@@ -158,6 +172,7 @@ cd $(HANDOFF_DIR)/$(1) && sha256sum $(1).gds $(1).def $(1).v $(1).spef $(1).lef 
 LEVEL=$(1) RUN=$(HANDOFF_RUN) COMMIT=$$(git -C $(PROJECT_DIR) rev-parse HEAD) \
 	DIRTY="$$(git -C $(PROJECT_DIR) status --porcelain | awk '{print $$2}' | tr '\n' ' ')" \
 	DB=$(HANDOFF_$(1)_DB) FINAL=$(HANDOFF_$(1)_FINAL) SLICE_VIEWS=$(HANDOFF_SLICE_VIEWS) \
+	SIGNOFF_NAME=$(1)$(HANDOFF_SIGNOFF_SUFFIX) \
 	OUT=$(HANDOFF_DIR)/$(1) tclsh $(PROJECT_DIR)/scripts/handoff_manifest.tcl
 endef
 

@@ -75,7 +75,9 @@ if {$dirty eq ""} {
 
 # The sign-off extracts each corner with the one rule set as well, so its
 # parasitics of the three corners are compared where a run left them.
-set signoff_parasitics [file normalize [file join [file dirname [info script]] .. build signoff $level parasitics]]
+set root [file normalize [file join [file dirname [info script]] ..]]
+set signoff_name [expr {[info exists ::env(SIGNOFF_NAME)] && $::env(SIGNOFF_NAME) ne "" ? $::env(SIGNOFF_NAME) : $level}]
+set signoff_parasitics [file join $root build signoff $signoff_name parasitics]
 set corners {}
 foreach corner {SS TT FF} {
     if {[file exists $signoff_parasitics/$corner.spef]} {
@@ -85,9 +87,9 @@ foreach corner {SS TT FF} {
 if {[llength $corners] == 3} {
     set sums [lmap corner $corners {lindex [exec sha256sum $signoff_parasitics/$corner.spef] 0}]
     if {[llength [lsort -unique $sums]] == 1} {
-        set seen "The sign-off's own SS, TT and FF parasitics of this level were equal, byte for\nbyte, when this manifest was written (build/signoff/$level/parasitics)."
+        set seen "The sign-off's own SS, TT and FF parasitics of this level were equal, byte for\nbyte, when this manifest was written (build/signoff/$signoff_name/parasitics)."
     } else {
-        set seen "The sign-off's own SS, TT and FF parasitics of this level differed when this\nmanifest was written (build/signoff/$level/parasitics), so check them before\nthe single SPEF is used at every corner."
+        set seen "The sign-off's own SS, TT and FF parasitics of this level differed when this\nmanifest was written (build/signoff/$signoff_name/parasitics), so check them before\nthe single SPEF is used at every corner."
     }
 } else {
     set seen "The sign-off's own parasitics of this level were not found, so the three\ncorners were not compared here."
@@ -121,7 +123,7 @@ if {[file exists $report]} {
     set matches {}
     set differs {}
     foreach {name copy} [list final.def $level.def final.gds $level.gds] {
-        set key build/flow/$level/final/$name
+        set key [string map [list $root/ {}] $::env(FINAL)]/$name
         if {![dict exists $judged_run inputs $key]} {
             lappend differs $name
             continue
@@ -134,14 +136,14 @@ if {[file exists $report]} {
         }
     }
     if {![llength $differs]} {
-        set verdict "The sign-off report build/signoff/$level/report.json judged this same\
+        set verdict "The sign-off report build/signoff/$signoff_name/report.json judged this same\
             final.def and final.gds (equal SHA-256) with the verdict [dict get $judged_run verdict]."
     } else {
-        set verdict "The sign-off report build/signoff/$level/report.json judged another\
+        set verdict "The sign-off report build/signoff/$signoff_name/report.json judged another\
             [join $differs { and }] than this one, so it is not the report of this hand-off."
     }
 } else {
-    set verdict "No sign-off report was found in build/signoff/$level, so the layout was not\
+    set verdict "No sign-off report was found in build/signoff/$signoff_name, so the layout was not\
         compared with the one that run $::env(RUN) judged."
 }
 
