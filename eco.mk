@@ -47,15 +47,17 @@ $(ECO_TOP)/synth/synth.v: $(ECO_TOP)/synth.inputs
 
 # The ECO of one level on its routed database of release 1.0, and its
 # final files: $(1) design, $(2) ECO folder, $(3) macros, $(4) top routing
-# layer, $(5) GDS of the blocks inside, $(6) LEFs for the picture
+# layer, $(5) GDS of the blocks inside, $(6) LEFs for the picture, $(7)
+# macro libraries at the slow corner
 define eco_level
-$$(eval $$(call content_stamp,$(2)/route.inputs,$(BUILD)/$(1)/final/final.def $(BUILD)/$(1)/final.inputs $(ECO_SCRIPTS) tools/tools.mk,$(1) $(3) M2 $(4) $(ECO_FILL)))
+$$(eval $$(call content_stamp,$(2)/route.inputs,$(BUILD)/$(1)/final/final.def $(BUILD)/$(1)/final.inputs $(ECO_SCRIPTS) constraints/$(1).sdc tools/tools.mk $(filter $(BUILD)/%,$(7)),$(1) $(3) M2 $(4) $(ECO_FILL) $(SLOW_LIBS) $(7)))
 
 $(2)/eco_route.odb: $(2)/route.inputs
 	mkdir -p $(2)/reports
 	DB=$$($(1)_RESULTS)/6_final.odb PLACE_DB=$(2)/eco_place.odb ROUTE_DB=$$@ REPORT_DIR=$(2)/reports \
 	REMOVED_FILL=$(2)/reports/removed_fill.txt MACROS=$(3) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(4) \
-	FILL_CELLS="$(ECO_FILL)" $$(call run_layout_script,$(FLOW_DIR)/common/eco_route.tcl,$(2)/route.log) \
+	FILL_CELLS="$(ECO_FILL)" LIBS="$(SLOW_LIBS) $(7)" SDC=$(PROJECT_DIR)/constraints/$(1).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	$$(call run_layout_script,$(FLOW_DIR)/common/eco_route.tcl,$(2)/route.log) \
 	|| { tail -5 $(2)/route.log; exit 1; }
 
 $$(eval $$(call content_stamp,$(2)/final.inputs,$(2)/route.inputs $(ECO_FINAL_SCRIPTS) tools/tools.mk $(5),final))
@@ -77,8 +79,8 @@ $(2)/final/final.def $(2)/final/final.gds &: $(2)/final.inputs $(2)/eco_route.od
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(FLOW_DIR)/common/picture.tcl > $(2)/final/picture.log 2>&1
 endef
 
-$(eval $(call eco_level,csched_slice,$(ECO_SLICE),4,M5,,$(SLICE_MACRO_LEFS)))
-$(eval $(call eco_level,csched,$(ECO_TOP),13,M7,$(ECO_SLICE)/final/final.gds,$(TOP_MACRO_LEFS) $(SLICE_VIEWS)/csched_slice.lef))
+$(eval $(call eco_level,csched_slice,$(ECO_SLICE),4,M5,,$(SLICE_MACRO_LEFS),$(SLICE_MACRO_LIBS)))
+$(eval $(call eco_level,csched,$(ECO_TOP),13,M7,$(ECO_SLICE)/final/final.gds,$(TOP_MACRO_LEFS) $(SLICE_VIEWS)/csched_slice.lef,$(TOP_MACRO_LIBS) $(ECO_SLICE_VIEWS)/csched_slice_slow.lib))
 
 # The top's GDS takes the slice's, so the slice comes first
 $(ECO_TOP)/final/final.def: | $(ECO_SLICE)/final/final.gds

@@ -55,7 +55,8 @@ for {set index 0} {$index < [llength $scan_nets]} {incr index} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        lappend scan_loads [list $net {*}[$iterm getAvgXY]]
+        lassign [$iterm getAvgXY] ok x y
+        lappend scan_loads [list $net $x $y]
         if {[string match BUF* [[$inst getMaster] getName]]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
