@@ -66,10 +66,12 @@ check-scan-slice:
 		--top-module csched_slice_scan_tb $(PROJECT_DIR)/tests/scan/csched_slice_scan_tb.sv \
 		netlist.v $(SCAN_MODELS) cells/*.v -o scan_sim > build.log 2>&1 || { tail -20 build.log; exit 1; }
 	cd $(SCAN_DIR) && timeout 600 ./obj_dir/scan_sim $(SIM_RANDOM_START) \
-		+cycles=$(SCAN_CYCLES) +trace=scan_trace.txt > run.log 2>&1
+		+cycles=$(SCAN_CYCLES) +trace=scan_trace.txt +macro_watch > run.log 2>&1
 	grep -q '^SCAN TRACE $(SCAN_CYCLES) cycles' $(SCAN_DIR)/run.log
 	python3 $(PROJECT_DIR)/scripts/check_scan.py --netlist $(SCAN_DIR)/netlist.v \
-		--trace $(SCAN_DIR)/scan_trace.txt | tee $(SCAN_DIR)/check.log; \
+		--trace $(SCAN_DIR)/scan_trace.txt \
+		--macros $(SCAN_DIR)/run.log $(if $(SCAN_MACROS_IDLE),--macros-idle 4) \
+		| tee $(SCAN_DIR)/check.log; \
 	[ $${PIPESTATUS[0]} -eq 0 ]
 
 # Scan shift through the routed top and its four routed slices
@@ -93,13 +95,14 @@ check-scan-top:
 		--top-module csched_scan_tb $(PROJECT_DIR)/tests/scan/csched_scan_tb.sv \
 		top.v slice.v $(SCAN_TOP_MODELS) cells/*.v -o scan_sim > build.log 2>&1 || { tail -20 build.log; exit 1; }
 	cd $(SCAN_TOP_DIR) && timeout 600 ./obj_dir/scan_sim $(SIM_RANDOM_START) \
-		+cycles=$(SCAN_TOP_CYCLES) +trace=scan_trace.txt > run.log 2>&1
+		+cycles=$(SCAN_TOP_CYCLES) +trace=scan_trace.txt +macro_watch > run.log 2>&1
 	grep -q '^SCAN TRACE $(SCAN_TOP_CYCLES) cycles' $(SCAN_TOP_DIR)/run.log
 
 # Every chain must end on a flop beside its pin, and lockup latches must
 # stand wherever a chain leaves a slice or changes clock.
 	python3 $(PROJECT_DIR)/scripts/check_scan.py --top csched --netlist $(SCAN_TOP_DIR)/top.v \
 		--netlist $(SCAN_TOP_DIR)/slice.v --last-flop --trace $(SCAN_TOP_DIR)/scan_trace.txt \
+		--macros $(SCAN_TOP_DIR)/run.log $(if $(SCAN_MACROS_IDLE),--macros-idle 29) \
 		| tee $(SCAN_TOP_DIR)/check.log; \
 	[ $${PIPESTATUS[0]} -eq 0 ]
 

@@ -11,6 +11,10 @@ module fakeregfile_64x64 (
     input  wire        wclk
 );
 
+    // +macro_idle gives its window in ns
+    timeunit 1ns;
+    timeprecision 1ps;
+
     reg [63:0] mem [0:63];
 
     // Faults for memory BIST runs, given as +mbist_fault=PATH:ADDRESS:BIT:VALUE[:AGGRESSOR]
@@ -26,33 +30,60 @@ module fakeregfile_64x64 (
     integer fault;
     string  instance_name = $sformatf("%m");
 
+    // Activity watch for the checks that hold the macro idle. +macro_watch[=SEED]
+    // loads every word at time 0 with a pattern of the seed, the address and
+    // the wrapper's name, and counts over the whole run. +macro_idle=FROM:TO
+    // counts from FROM to TO ns against the words held at FROM, and fails the
+    // run if the macro was clocked, enabled or a word changed. Either prints one
+    // MACRO line when its count ends. Without them nothing changes.
+    string  watch_name;
+    bit     watching = 0;
+    bit     idle_check = 0;
+    integer watch_seed;
+    real    idle_from;
+    real    idle_to;
+    integer changed;
+    integer write_edges = 0;
+    integer read_edges = 0;
+    integer writes = 0;
+    integer reads = 0;
+    reg [63:0] kept [0:63];
+
     initial begin
         string list;
         string path;
         string part [0:4];
         integer parts;
         integer cut;
+        string window;
+
+        // a netlist's escaped names lose their backslash and closing space
+        path = "";
+        for (int i = 0; i < instance_name.len(); i++)
+            if (instance_name[i] != "\\" && instance_name[i] != " ")
+                path = {path, instance_name.substr(i, i)};
+
+        // The sign-off flattener writes u_ before each flattened name, so a
+        // ".u_u_" is read as ".u_" to keep the wrapper names of the RTL.
+        for (int i = 0; i + 5 <= path.len(); i++)
+            if (path.substr(i, i + 4) == ".u_u_")
+                path = {path.substr(0, i), path.substr(i + 3, path.len() - 1)};
+
+        // the wrapper's name
+        cut = 0;
+        for (int i = 0; i < path.len(); i++)
+            if (path[i] == ".")
+                cut = i;
+        path = path.substr(0, cut - 1);
+
+        // the same name below the bench's dut, as the RTL writes it
+        watch_name = path;
+        for (int i = 0; i + 5 <= path.len(); i++)
+            if (path.substr(i, i + 4) == ".dut.")
+                watch_name = path.substr(i + 5, path.len() - 1);
+
         fault_count = 0;
         if ($value$plusargs("mbist_fault=%s", list)) begin
-            // a netlist's escaped names lose their backslash and closing space
-            path = "";
-            for (int i = 0; i < instance_name.len(); i++)
-                if (instance_name[i] != "\\" && instance_name[i] != " ")
-                    path = {path, instance_name.substr(i, i)};
-
-            // The sign-off flattener writes u_ before each flattened name, so a
-            // ".u_u_" is read as ".u_" to keep the wrapper names of the RTL.
-            for (int i = 0; i + 5 <= path.len(); i++)
-                if (path.substr(i, i + 4) == ".u_u_")
-                    path = {path.substr(0, i), path.substr(i + 3, path.len() - 1)};
-
-            // the wrapper's name
-            cut = 0;
-            for (int i = 0; i < path.len(); i++)
-                if (path[i] == ".")
-                    cut = i;
-            path = path.substr(0, cut - 1);
-
             list = {list, ","};
             parts = 0;
             part[0] = "";
@@ -85,6 +116,32 @@ module fakeregfile_64x64 (
                 end
             end
         end
+
+        if ($value$plusargs("macro_idle=%s", window)) begin
+            if ($sscanf(window, "%f:%f", idle_from, idle_to) != 2 || idle_from < 0.0 || idle_to <= idle_from)
+                $fatal(1, "%s: cannot read +macro_idle=%s", instance_name, window);
+            idle_check = 1;
+            #(idle_from);
+            for (int i = 0; i < 64; i++)
+                kept[i] = mem[i];
+            watching = 1;
+            #(idle_to - idle_from);
+            watching = 0;
+            watch_report();
+
+            // Judged a picosecond later, so that every instance has printed its
+            // line before the first error stops the run.
+            #0.001;
+            watch_judge();
+        end else if ($test$plusargs("macro_watch")) begin
+            if (!$value$plusargs("macro_watch=%d", watch_seed))
+                watch_seed = 1;
+            for (int i = 0; i < 64; i++) begin
+                mem[i] <= known_word(i);
+                kept[i] = known_word(i);
+            end
+            watching = 1;
+        end
     end
 
     function [63:0] with_faults(input [63:0] word, input [5:0] address);
@@ -114,5 +171,54 @@ module fakeregfile_64x64 (
         else
             rdata_out <= {64{1'bx}};
     end
+
+    function [63:0] known_word(input integer address);
+        reg [31:0] hash;
+        begin
+            hash = watch_seed;
+            for (int i = 0; i < watch_name.len(); i++)
+                hash = hash * 33 + watch_name[i];
+            for (int piece = 0; piece < 2; piece++) begin
+                hash = (hash ^ address) * 32'h9E3779B1 + piece;
+                known_word[32 * piece +: 32] = hash ^ (hash >> 15);
+            end
+        end
+    endfunction
+
+    function void watch_report();
+        changed = 0;
+        for (int i = 0; i < 64; i++)
+            if (mem[i] !== kept[i])
+                changed = changed + 1;
+        $display("MACRO %s fakeregfile_64x64 edges %0d enabled %0d written %0d changed %0d words 64",
+                 watch_name, write_edges + read_edges, writes + reads, writes, changed);
+    endfunction
+
+    function void watch_judge();
+        if (write_edges != 0 || read_edges != 0 || changed != 0)
+            $error("%s had %0d port clock edges, %0d enabled cycles and %0d changed words from %0.3f to %0.3f ns, where it must stay idle",
+                   watch_name, write_edges + read_edges, writes + reads, changed, idle_from, idle_to);
+    endfunction
+
+    always @(posedge wclk)
+        if (watching) begin
+            write_edges = write_edges + 1;
+            if (wen_in !== 1'b0)
+                writes = writes + 1;
+        end
+
+    always @(posedge rclk)
+        if (watching) begin
+            read_edges = read_edges + 1;
+            if (ren_in !== 1'b0)
+                reads = reads + 1;
+        end
+
+    final
+        if (watching) begin
+            watch_report();
+            if (idle_check)
+                $error("%s: the run ended inside the idle window", watch_name);
+        end
 
 endmodule

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Scan chains of a routed netlist against a shift simulation's trace."""
+"""Scan chains of a routed netlist against a shift simulation's trace, and the
+SRAMs' activity in the same run."""
 
 import argparse
 import re
@@ -16,6 +17,10 @@ BUFFERS = re.compile(r"^(BUFx\d+f?|HB\dxp67)_ASAP7_75t_(R|L|SL)$")
 INVERTERS = re.compile(r"^(INVx\d+|CKINVDCx\d+(p\d+)?)_ASAP7_75t_(R|L|SL)$")
 CLOCK_GATES = re.compile(r"^ICGx\w+_ASAP7_75t_(R|L|SL)$")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK"}
+
+# one line per SRAM instance from the models' activity watch (+macro_watch)
+MACRO_LINE = re.compile(r"^MACRO (\S+) (\w+) edges (\d+) enabled (\d+) written (\d+) changed (\d+) words (\d+)$")
+SRAM_WORDS = {"fakeram_256x128": 256, "fakeram7_256x32": 256, "fakeram7_128x64": 128, "fakeregfile_64x64": 64}
 
 TOKENS = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|[.(){},]|\S")
 
@@ -356,6 +361,51 @@ def measure(trace_path):
     return found, total
 
 
+def read_macros(log_path):
+    """Activity of each SRAM over the run, from the MACRO lines of the log."""
+    macros = {}
+    with open(log_path) as handle:
+        for line in handle:
+            line = line.strip()
+            if not line.startswith("MACRO"):
+                continue
+            match = MACRO_LINE.match(line)
+            if not match or SRAM_WORDS.get(match.group(2)) != int(match.group(7)):
+                raise Failure("cannot read: %s" % line[:120])
+            name = match.group(1)
+            if name in macros:
+                raise Failure("two MACRO lines for %s" % name)
+            edges, enabled, written, changed, words = (int(match.group(index)) for index in range(3, 8))
+            macros[name] = (match.group(2), edges, enabled, written, changed, words)
+    if not macros:
+        raise Failure("no MACRO line in %s" % log_path)
+    return macros
+
+
+def active(cell, edges, enabled, written, changed, words):
+    """The register files' port clocks are gated, so an edge counts as activity."""
+    return bool(enabled or written or changed or (cell.startswith("fakeregfile") and edges))
+
+
+def idle_problems(macros, expected, chain_length):
+    """Every SRAM must stay idle in shift, and every fakeram must have counted
+    at least one full chain length of clock edges."""
+    problems = []
+    if len(macros) != expected:
+        problems.append("%d SRAM instances reported, expected %d" % (len(macros), expected))
+    for name, (cell, edges, enabled, written, changed, words) in sorted(macros.items()):
+        if cell.startswith("fakeregfile") and edges:
+            problems.append("%s: %d port clock edges in shift" % (name, edges))
+        elif not cell.startswith("fakeregfile") and edges < chain_length:
+            problems.append("%s: counted %d clock edges, fewer than the %d of the longest chain" % (
+                name, edges, chain_length))
+        if enabled or written:
+            problems.append("%s: enabled in %d cycles and written in %d in shift" % (name, enabled, written))
+        if changed:
+            problems.append("%s: %d of %d words changed in shift" % (name, changed, words))
+    return problems
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True, action="append",
@@ -364,13 +414,20 @@ def main():
     parser.add_argument("--trace", required=True)
     parser.add_argument("--last-flop", action="store_true",
                         help="every chain must end on a flop")
+    parser.add_argument("--macros", metavar="LOG",
+                        help="simulation log with the SRAM models' MACRO lines")
+    parser.add_argument("--macros-idle", type=int, metavar="N",
+                        help="N SRAMs must report, none of them active in shift")
     arguments = parser.parse_args()
+    if arguments.macros_idle is not None and not arguments.macros:
+        parser.error("--macros-idle needs --macros")
 
     failures = []
     try:
         chains = Chains(read_modules(arguments.netlist), arguments.top)
         measured, cycles = measure(arguments.trace)
         all_flops = chains.scan_flops()
+        macros = read_macros(arguments.macros) if arguments.macros else {}
     except (OSError, ValueError, Failure) as error:
         print("SCAN FAIL %s" % error)
         return 1
@@ -435,6 +492,15 @@ def main():
             failures.append("chain lengths differ by %.2f%%, more than %.0f%%" % (100 * spread, 100 * BALANCE))
     else:
         failures.append("only %d of %d chain lengths measured" % (len(lengths), CHAINS))
+
+    if macros:
+        print("sram                       cell               edges  enabled  written  changed  words")
+        for name, (cell, edges, enabled, written, changed, words) in sorted(macros.items()):
+            print("%-25s  %-17s  %5d  %7d  %7d  %7d  %5d" % (name, cell, edges, enabled, written, changed, words))
+        busy = [name for name, figures in macros.items() if active(*figures)]
+        print("srams: %d reported, %d of them clocked, enabled or changed in shift" % (len(macros), len(busy)))
+    if arguments.macros_idle is not None:
+        failures.extend(idle_problems(macros, arguments.macros_idle, max(lengths, default=0)))
 
     for failure in failures:
         print("FAIL %s" % failure)
