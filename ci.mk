@@ -34,11 +34,12 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -eq $(words $(CI_STEPS)) ]
 
-ci-signoff-slice:
-	$(call signoff_step,signoff/csched_slice.toml,$(CI_DIR)/signoff_slice,--only $(CI_CHECKS))
+# Release 1.1's configurations, whose bench and RTL are the patched copies
+ci-signoff-slice: eco-src
+	$(call signoff_step,signoff/csched_slice_eco1.toml,$(CI_DIR)/signoff_slice,--only $(CI_CHECKS))
 
-ci-signoff-top:
-	$(call signoff_step,signoff/csched.toml,$(CI_DIR)/signoff_top,--only $(CI_CHECKS))
+ci-signoff-top: eco-src
+	$(call signoff_step,signoff/csched_eco1.toml,$(CI_DIR)/signoff_top,--only $(CI_CHECKS))
 
 # The placed slice must have every endpoint constrained, every constraint
 # matching something, legal macros and every supply pin connected.
