@@ -13,6 +13,31 @@ start = "build/flow/csched/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "a functional ECO on the signed-off layout of release 1.0: new gates only, on free sites"
 
+# Targets of the ECO: no cell of release 1.0 moved, removed or resized, and
+# only the cells that the change needs (87: an inverter at each of the 13
+# macros, two gates at the descriptor table, and four gates and two ties at
+# each of the 12 register files), with a few buffers where the route's
+# detours break a slew limit.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 100
+
+[[goal]]
+figure = "router_violations"
+max = 0
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.v"]

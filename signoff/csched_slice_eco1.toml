@@ -13,6 +13,30 @@ start = "build/flow/csched_slice/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "a functional ECO on the signed-off layout of release 1.0: new gates only, on free sites"
 
+# Targets of the ECO: no cell of release 1.0 moved, removed or resized, and
+# only the cells that the change needs (12: an inverter and two gates at each
+# of the four SRAMs), with a few buffers where the route's detours break a
+# slew limit.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 20
+
+[[goal]]
+figure = "router_violations"
+max = 0
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
