@@ -114,6 +114,10 @@ if {[llength [slew_nets]]} {
     error "eco_route: slew or load limits still broken after three rounds"
 }
 puts "eco_route: $slew_buffers slew buffers"
+puts "eco_route: [llength $removed_fill] fill cells removed in all"
+set out [open $::env(REMOVED_FILL) w]
+puts $out [join [lsort $removed_fill] \n]
+close $out
 
 # Fill the sites that the new cells left over
 filler_placement -prefix ECO1_FILL_ $::env(FILL_CELLS)

@@ -258,7 +258,4 @@ foreach macro $macros {
 }
 puts "eco_scan_hold: [llength $macros] macros, $gates gates, $ties ties, [llength $macros] inverters"
 puts "eco_scan_hold: [llength $removed_fill] fill cells removed"
-set out [open $::env(REMOVED_FILL) w]
-puts $out [join [lsort $removed_fill] \n]
-close $out
 
