@@ -25,6 +25,32 @@ csched,setup_slack_ns,0.031095
 csched,synth_cells,12193
 csched,timed_endpoints,49973
 csched,wire_length_um,988631
+csched_eco1,bench_beats_per_full_wave,8
+csched_eco1,bench_cycles,7994
+csched_eco1,bench_launch_lanes_per_cycle,4
+csched_eco1,bench_random_lanes_per_cycle,2.6362
+csched_eco1,bench_random_mean_wave_size,21.8755
+csched_eco1,bench_random_records_per_cycle,2.583
+csched_eco1,bench_skew_id_records_per_cycle,1.1669
+csched_eco1,bench_skew_slice_records_per_cycle,1.0893
+csched_eco1,bench_starved_wave_latency_cycles,239
+csched_eco1,bench_storage_full_records_held,2182
+csched_eco1,bench_suspend_records_per_cycle,4
+csched_eco1,bench_workload_window_end_ns,7340
+csched_eco1,bench_workload_window_start_ns,3813.18
+csched_eco1,cell_area_um2,4355.06
+csched_eco1,core_area_um2,71217.1
+csched_eco1,die_area_um2,71407.5
+csched_eco1,excepted_endpoints,1180
+csched_eco1,exceptions,11
+csched_eco1,hold_slack_ns,0.011275
+csched_eco1,max_delays_ns,21.176
+csched_eco1,period_ns,1.176
+csched_eco1,power_mw,242.397
+csched_eco1,setup_slack_ns,0.031156
+csched_eco1,synth_cells,12032
+csched_eco1,timed_endpoints,49949
+csched_eco1,wire_length_um,988711
 csched_slice,bench_beats_per_full_wave,8
 csched_slice,bench_cycles,7994
 csched_slice,bench_launch_lanes_per_cycle,4
@@ -50,3 +76,28 @@ csched_slice,setup_slack_ns,0.035
 csched_slice,synth_cells,11947
 csched_slice,timed_endpoints,24311
 csched_slice,wire_length_um,89777.5
+csched_slice_eco1,bench_beats_per_full_wave,8
+csched_slice_eco1,bench_cycles,7994
+csched_slice_eco1,bench_launch_lanes_per_cycle,4
+csched_slice_eco1,bench_random_lanes_per_cycle,2.6362
+csched_slice_eco1,bench_random_mean_wave_size,21.8755
+csched_slice_eco1,bench_random_records_per_cycle,2.583
+csched_slice_eco1,bench_skew_id_records_per_cycle,1.1669
+csched_slice_eco1,bench_skew_slice_records_per_cycle,1.0893
+csched_slice_eco1,bench_starved_wave_latency_cycles,239
+csched_slice_eco1,bench_storage_full_records_held,2182
+csched_slice_eco1,bench_suspend_records_per_cycle,4
+csched_slice_eco1,bench_workload_window_end_ns,7340
+csched_slice_eco1,bench_workload_window_start_ns,3813.18
+csched_slice_eco1,cell_area_um2,2022.29
+csched_slice_eco1,core_area_um2,10385.6
+csched_slice_eco1,die_area_um2,10608.4
+csched_slice_eco1,excepted_endpoints,0
+csched_slice_eco1,exceptions,5
+csched_slice_eco1,hold_slack_ns,0.006924
+csched_slice_eco1,period_ns,1.176
+csched_slice_eco1,power_mw,31.7423
+csched_slice_eco1,setup_slack_ns,0.034582
+csched_slice_eco1,synth_cells,12182
+csched_slice_eco1,timed_endpoints,24311
+csched_slice_eco1,wire_length_um,90078.5
