@@ -409,3 +409,84 @@ The review found the pin density of the suspend ports over their slices
 (about 6% of the M5 tracks) and the full-rate window sound. The window is
 the reading of full-rate traffic for a static check, and since the drop is
 linear in current the 3% / 1.25 = 2.4% and its share-out still hold.
+
+SRAMs held idle in scan shift (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 let the SRAMs' enables follow logic that scan flops drive, and
+the register files' clock gates passed the clock whenever ``scan_en`` was
+high. Release 1.1 is a functional ECO on the signed-off layouts that holds
+every macro idle while ``scan_en`` is high (see :doc:`plan`, Memories in scan
+shift). The entry below gives the failing case that the ECO removes and the
+hazards of the fix, each with what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 25
+
+   * -
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - In shift every one of the 29 macros is clocked, read and written at
+       random. A scan load destroys the memories' contents, their read data
+       is unknown at capture, and the accesses spend shift power for
+       nothing. On 1.0's netlists each slice SRAM was enabled in about 1,000
+       of 2,048 shift cycles, and all 29 macros of the top were active.
+     - serious
+     - An AND2 with the inverse of ``scan_en`` at each enable pin, after the
+       BIST collar, and the port clock gates' test enables tied low.
+     - ``make check-scan-slice`` and ``check-scan-top`` with
+       ``SCAN_MACROS_IDLE=1``, failing on 1.0's netlists (run E0) and
+       passing on the ECO's; the bench's ``scan_hold``, failing on 1.0's RTL
+       (E0) and passing on the patched RTL and on the final netlists
+   * - H1a
+     - Capture must still reach the memories, or a capture cycle that reads
+       or writes a macro loses it.
+     - serious
+     - The gates pass the enables whenever ``scan_en`` is 0, and capture
+       runs with ``scan_en`` at 0.
+     - ``signoff`` equivalence and RTL checks, which prove every macro input
+       of the final netlists equal to the RTL with ``scan_en`` at 0; the
+       bench's runs on the final netlists
+   * - H1b
+     - Memory BIST must still reach every macro through its collar.
+     - serious
+     - The gate follows the collar, and ``scan_en`` is 0 in mbist mode.
+     - bench ``test=mbist`` (March C- on all 29 SRAMs, with faults found at
+       their addresses) on the RTL and the final netlists
+   * - H1c
+     - The link SRAM's enable lies on the slice's tightest loop, and the
+       gate adds its delay to every enable path.
+     - moderate
+     - The enable paths had over 270 ps of setup slack in 1.0, so the gates
+       stand at the pins without other changes.
+     - ``scripts/eco_pins.py``: setup at ``u_link0`` ``ce_in`` from 272.7 to
+       244.0 ps, and the slice's worst setup from 20.3 to 19.3 ps in the
+       project's own timing session (run E1); ``signoff`` slack in every
+       mode
+   * - H1d
+     - ``scan_en`` now reaches the macros' enable pins, which need about
+       50 ps of hold. A short path from the port can break hold in shift.
+     - moderate
+     - Each inverter hangs on the ``scan_en`` tree's net nearest its macro,
+       so the path keeps the tree's delay.
+     - least hold slack at an enable pin 48.1 ps at the slice and 42.7 ps at
+       the top, in every mode at FF (run E1); ``signoff`` slack
+   * - H1e
+     - The register files' port clock gates now take a gated enable. A late
+       enable would clip the gated clock.
+     - moderate
+     - The clock-gating check times it like any other enable.
+     - least setup slack at a clock gate's enable 55.6 ps (run E1);
+       ``signoff`` slack, which includes gating checks
+   * - H1f
+     - Incremental routing on a full layout moves neighbouring wires. At the
+       slice some that cross a state SRAM went round its other end, and the
+       first sign-off of the ECO found 9 pins over the slew limit.
+     - moderate
+     - The ECO stage buffers any net over its slew or load limit after the
+       route, and routes again (4 buffers at the slice, none at the top).
+     - ``signoff`` electrical check in every mode and corner

@@ -379,6 +379,19 @@ whole 10 ns period must separate the clock edge after which it changes from
 the next clock edge. The TAP's registers are not on the chains, and the TAP
 works during shift.
 
+From release 1.1 ``scan_en`` also holds every SRAM and register file idle:
+while it is 1 no macro is enabled or written and the register files' port
+clocks stop, so the memories keep their contents through a load. Its path to
+the macros' enable pins is timed in the same way, so the rule above covers it:
+``scan_en`` must fall at least one 10 ns period before the first capture edge,
+or that edge can meet an enable that has not settled.
+At the first capture edge the register files' read ports still hold the word
+of their last read before the load, and the SRAMs' read data is unknown,
+since their clocks run in shift without a read. Flops that capture SRAM read
+data directly stay masked in the first capture cycle; a second capture pulse
+sees the word that the first one read. The interface specification lists
+what a tester can rely on.
+
 Chain ``k`` enters at ``scan_in[k]`` on the east edge and passes slices 3, 2,
 1 and 0, one segment of 307 flops each, then the top's ``clk`` flops of the
 west region and the channels, and ends with a share of the ``hclk`` flops in

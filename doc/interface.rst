@@ -466,6 +466,32 @@ chains run from ``scan_in[k]`` to ``scan_out[k]``. The TAP's registers are not
 on the chains, so the TAP works during shift. Chain lengths and order are given
 with the netlist in the integration notes.
 
+While ``scan_en`` is 1, none of the 29 macros is enabled, read or written, and
+the register files' port clocks have no edge (release 1.1 and later). The hold
+follows ``scan_en`` alone, whatever ``test_mode`` is. A tester can rely on the
+following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Behaviour
+   * - Macro contents
+     - unchanged from the last edge with ``scan_en`` at 0 to the next, over
+       a load of any length
+   * - Register file read data (``u_lq_g*``)
+     - held through the load at the word of the last read before it
+   * - SRAM read data (``u_state*``, ``u_link*``, ``u_desc``)
+     - undefined from the first shift cycle until a cycle that reads, so
+       unknown at the first capture edge
+   * - Macros in capture (``scan_en`` 0)
+     - enabled by the design's own logic, as in normal operation
+
+``scan_en`` reaches each macro enable through one inverter and one AND gate.
+That path is timed in shift mode at 10 ns with the 4 ns input budget of
+``scan_en``, so ``scan_en`` must be stable for a whole 10 ns period before the
+first capture edge, as for the scan flops.
+
 Performance
 -----------
 

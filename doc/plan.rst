@@ -293,6 +293,59 @@ writes models for these two from their Liberty pins. The macros' Liberty is
 typical-only (0.7 V, 25 C). Sign-off applies a 10% derate to macro timing, and
 figures here that depend on it are estimates.
 
+Memories in scan shift
+~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1, no macro is enabled, read or written while ``scan_en`` is
+high. Each wrapper ANDs its macro's enables (``ce_in`` and ``we_in`` of an
+SRAM, ``wen_in`` and ``ren_in`` of a register file) with the inverse of
+``scan_en``, after the BIST collar, and the register files' two port clock
+gates take their enables from the same gated signals, with their test enables
+tied low, so that their port clocks stop. A macro therefore keeps through a
+scan load whatever the last functional or capture cycle left in it. With
+``scan_en`` low the gates pass the enables unchanged, so normal operation,
+capture and memory BIST work as in release 1.0.
+
+The hold is on ``scan_en`` alone, not on ``scan_en`` with ``test_mode``.
+``scan_en`` is the signal that switches every scan flop from capture to shift,
+so it marks exactly the cycles in which the flops hold no functional state.
+Qualifying it with ``test_mode`` would change no cycle in which the design
+works, since ``scan_en`` high outside test already scrambles every flop, and
+it would add a second input to each enable gate and logic on a pin that the
+slice does not read today.
+
+What the tester can rely on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Behaviour
+   * - Contents
+     - Every word of every macro after a scan load equals the word after the
+       last functional or capture edge before it, for a load of any length.
+   * - Register file read data
+     - ``rclk`` has no edge in shift, so the read port's output holds the
+       word of the last read before the load and is known at the first
+       capture edge if that word was.
+   * - SRAM read data
+     - The SRAMs' clocks still run in shift, and their read data is undefined
+       after a cycle without a read. Flops that capture ``rd_out`` directly
+       must stay masked at the first capture edge. A capture cycle that
+       reads gives the stored word at the next edge.
+   * - Capture
+     - The design's own logic enables the macros, so a capture cycle reads
+       and writes them as in normal operation.
+
+The ECO was made on the routed layouts of release 1.0 (``make eco``): an AND2
+beside each enable pin on free sites, an inverter per macro fed from the
+nearest net of the ``scan_en`` buffer tree, and a tie cell at each port clock
+gate's test enable. That is 12 cells in a slice and 87 at the top. In func,
+capture and mbist ``scan_en`` is held at 0 by case analysis, so the gates add
+only their delay to the enable paths. In shift the path from ``scan_en`` to
+each enable pin is timed at 10 ns with the pin's 4 ns input budget, as the
+rest of the ``scan_en`` tree is.
+
 Clocks, resets and modes
 ------------------------
 
@@ -626,7 +679,9 @@ not a latch, so that the port meets its 40% budget in all modes. The TAP's
 registers are not on the chains, because the TAP must keep working while the
 chains shift. Registers wider than 32 bits that load on a valid signal are
 clock-gated through a wrapper around the kit's ICG cell, with its test enable
-tied to ``scan_en``.
+tied to ``scan_en``. The register files' port clock gates are the exception
+from release 1.1: no flop sits behind them, and their test enables are tied
+low so that the port clocks stop in shift.
 
 The chains must match within 1%. A slice has about 2,600 flops by our estimate
 (the per-ID table about 860, the free-record bitmap 512, the full-list FIFO
@@ -807,6 +862,10 @@ runs are named by the ``test`` argument of the bench.
      - ``rst_n`` at random phases under full traffic, with no transfer after
        the ports close and the handshake outputs changing only after ``clk``
        edges
+   * - ``test=scan_hold`` (release 1.1)
+     - ``scan_en`` and ``test_mode`` high for 1,871 cycles under traffic, in
+       which no macro may be enabled, written or clocked through a port
+       clock gate and no word may change, then resets and traffic again
 
 The workload prints ``FIGURE suspend_records_per_cycle``,
 ``FIGURE launch_lanes_per_cycle`` and ``FIGURE beats_per_full_wave`` over a
@@ -819,7 +878,9 @@ measure. ``make check-floorplan`` holds the placed design and the flow
 settings to the utilization, keep-outs, pin sides, macro orientation and
 routing layers, and ``make check-latency`` measures the suspend-to-count
 latency. Further scripts simulate scan shift through all eight chains and
-MBIST through the TAP on the final netlists, run a short four-state simulation
+MBIST through the TAP on the final netlists, count every macro's enabled
+cycles and changed words while the chains shift (release 1.1), run a short
+four-state simulation
 in which no control output is unknown after reset, time the hierarchy flat,
 and check chain balance, the SLVT share and scan-shift power against
 functional power.
