@@ -50,7 +50,7 @@ $(ECO_TOP)/synth/synth.v: $(ECO_TOP)/synth.inputs
 # layer, $(5) GDS of the blocks inside, $(6) LEFs for the picture, $(7)
 # macro libraries at the slow corner
 define eco_level
-$$(eval $$(call content_stamp,$(2)/route.inputs,$(BUILD)/$(1)/final/final.def $(BUILD)/$(1)/final.inputs $(ECO_SCRIPTS) constraints/$(1).sdc tools/tools.mk $(filter $(BUILD)/%,$(7)),$(1) $(3) M2 $(4) $(ECO_FILL) $(SLOW_LIBS) $(7)))
+$$(eval $$(call content_stamp,$(2)/route.inputs,$(BUILD)/$(1)/final/final.def $(BUILD)/$(1)/final.inputs $(ECO_SCRIPTS) constraints/$(1).sdc tools/tools.mk $(filter $(PROJECT_DIR)/build/%,$(7)),$(1) $(3) M2 $(4) $(ECO_FILL) $(SLOW_LIBS) $(7)))
 
 $(2)/eco_route.odb: $(2)/route.inputs
 	mkdir -p $(2)/reports
@@ -89,7 +89,7 @@ $(ECO_TOP)/final/final.def: | $(ECO_SLICE)/final/final.gds
 # pins and blockages as they were, so its LEF must equal release 1.0's.
 $(eval $(call content_stamp,$(ECO_SLICE)/views.inputs,$(ECO_SLICE)/final.inputs constraints/csched_slice.sdc flow/common/views.tcl,$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS)))
 
-$(ECO_SLICE_VIEWS)/csched_slice_slow.lib $(ECO_SLICE_VIEWS)/csched_slice_typical.lib $(ECO_SLICE_VIEWS)/csched_slice_fast.lib $(ECO_SLICE_VIEWS)/csched_slice.lef &: $(ECO_SLICE)/views.inputs $(ECO_SLICE)/final/final.def
+$(ECO_SLICE_VIEWS)/csched_slice_slow.lib $(ECO_SLICE_VIEWS)/csched_slice_typical.lib $(ECO_SLICE_VIEWS)/csched_slice_fast.lib $(ECO_SLICE_VIEWS)/csched_slice.lef &: $(ECO_SLICE)/views.inputs $(ECO_SLICE)/final/final.def $(SLICE_VIEWS)/csched_slice.lef
 	mkdir -p $(ECO_SLICE_VIEWS)
 	for corner in slow typical fast; do \
 	case $$corner in slow) libs="$(SLOW_LIBS)";; typical) libs="$(TYPICAL_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
