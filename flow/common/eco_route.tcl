@@ -5,15 +5,6 @@ read_db $::env(DB)
 set block [ord::get_db_block]
 set report_dir $::env(REPORT_DIR)
 
-# Nets and places of release 1.0, to count what the ECO changes
-proc net_pins {net} {
-    lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
-}
-set routed_before 0
-foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} { incr routed_before }
-}
-
 global_route -start_incremental
 source $::env(FLOW_DIR)/common/eco_scan_hold.tcl
 global_connect
@@ -70,6 +61,7 @@ proc slew_nets {} {
     return $nets
 }
 
+set dbu [$block getDbUnitsPerMicron]
 set slew_buffers 0
 for {set round 1} {$round <= 3} {incr round} {
     set nets [slew_nets]
@@ -81,7 +73,6 @@ for {set round 1} {$round <= 3} {incr round} {
         set net [$block findNet $name]
         set driver [driver_of $net]
         set box [$driver getBBox]
-        set dbu [$block getDbUnitsPerMicron]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         set buffer_name "eco1_slew_$slew_buffers"
