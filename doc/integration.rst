@@ -108,7 +108,10 @@ times full rate (2.4% at full rate) still holds there, but the top's 2.0%
 share does not. The GPU floorplan should therefore place the block at one of
 the 22 phases that meet 2.0%. Each figure is the sign-off's drop analysis
 with only the feed points moved (``scripts/bump_phase.py``), and the run
-record of T26 to SO14 lists every phase.
+record of T26 to SO14 lists every phase. The table is of release 1.0's
+layout. On release 1.1's, the judged phase reads 1.89% (R2) and the worst
+phase 2.383% at the same register file (run E2); the other phases were not
+run again, since the ECO added only 87 small cells at the top.
 
 Supply
 ------
@@ -135,13 +138,13 @@ the drop was judged with it.
      - Scan shift
      - Run
    * - ``csched`` with four slices, at its bumps
-     - 242.38 mW
-     - 113.55 mW
-     - R1, ``make check-shift-power-top``
+     - 242.40 mW
+     - 106.75 mW (113.55 mW in release 1.0, R1)
+     - R2, ``make check-shift-power-top``
    * - ``csched_slice``, each, at its pins
      - 31.74 mW
-     - 18.65 mW
-     - R1, ``make check-shift-power``
+     - 18.62 mW (18.65 mW in release 1.0, R1)
+     - R2, ``make check-shift-power``
 
 The limit is 3% static drop per rail at 1.25 times the heavier power, which is
 2.4% at full rate. The drops of the two levels add, so the 2.4% is shared out
@@ -157,7 +160,7 @@ between them:
    * - top, 2.0%
      - from the bumps to the slices' pins
      - 1.89% (VSS) and 1.87% (VDD) at the judged phase
-     - R1
+     - R2
    * - top, 2.0%
      - from the bumps to the slices' pins
      - 2.38% at the worst phase, 22 of 32 phases within 2.0%
@@ -165,7 +168,7 @@ between them:
    * - slice, 0.4%
      - from the slice's pins to its cells
      - 0.160%
-     - R1
+     - R2
 
 Clocks and resets
 -----------------
@@ -197,7 +200,7 @@ Clocks and resets
 The three clocks are asynchronous to each other outside shift. In shift the
 GPU must bring ``clk`` and ``hclk`` to the pins in phase, from one source. A
 chain of buffers at the ``hclk`` pin brings the ``hclk`` registers to the
-``clk`` registers' latency, about 427 ps against 452 ps at SS (run R1, the
+``clk`` registers' latency, about 427 ps against 452 ps at SS (run R2, the
 sign-off's clock check). The Liberty views carry the block's insertion delay
 in their arcs, with no source latency.
 
@@ -323,19 +326,19 @@ corner.
      - Hold at FF
      - Run
    * - ``csched_slice``, all four modes
-     - +35.0 ps
-     - +6.8 ps
-     - R1
+     - +34.6 ps
+     - +6.9 ps
+     - R2
    * - ``csched``, all four modes
-     - +31.1 ps
+     - +31.2 ps
      - +11.3 ps
-     - R1
+     - R2
    * - flat, the top with its four slices, every mode
-     - +42.4 ps
+     - +42.5 ps
      - +10.5 ps
-     - R1, ``make check-flat-timing``
+     - R2, ``make check-flat-timing``
 
-In R1 the port registers' clocks arrived within 43.8 ps of the mean,
+In R2 the port registers' clocks arrived within 43.8 ps of the mean,
 against 58.8 ps allowed.
 
 Time the block in the GPU with its Liberty views, ``csched_slow.lib`` for
@@ -398,7 +401,7 @@ west region and the channels, and ends with a share of the ``hclk`` flops in
 the east strip, the last of which drives ``scan_out[k]`` next to its pin. A
 lockup latch stands at each slice's exit and where the chain passes from the
 ``clk`` flops to the ``hclk`` flops, five in each chain. The routed top's
-chains hold 1,672 to 1,674 flops, within 0.12% of each other (R1). ASAP7's
+chains hold 1,672 to 1,674 flops, within 0.12% of each other (R2). ASAP7's
 scan flop has only an inverted output, so a chain inverts at every flop whose
 scan input takes the previous flop's ``QN``. The chains were shifted through
 the routed netlists in simulation, the slice's alone (``make
@@ -507,7 +510,7 @@ This sequence was run in simulation on the RTL, in the testbench's
 second run of the same test with that fault left out of the list, it returned
 0x0002. The refused start on macro 29 returned 0x0008 in both. Sign-off runs
 the same test on the final netlists of both levels, where March C- gives the
-expected result on all 29 macros, injected faults included (R1).
+expected result on all 29 macros, injected faults included (R2).
 
 Read the result before the core reset that must follow a run, because
 ``rst_n`` clears done, fail and the failing address. A run leaves the
@@ -519,7 +522,8 @@ else.
 Hand-off views
 --------------
 
-The views of release 1.0 come from run R1. ``make handoff HANDOFF_RUN=RUN``
+The views of release 1.1 come from run R2, and those of release 1.0 from
+run R1 (``make handoff RELEASE=1.0``). ``make handoff HANDOFF_RUN=RUN``
 builds the hand-off views of both levels from the layouts that sign-off run
 ``RUN`` judged, each into
 ``build/handoff/LEVEL/``: GDS (the top's with the slice merged in), DEF, LEF,
@@ -547,7 +551,7 @@ written from them. None of the following was run on them:
 * DRC and LVS of the block in a GPU floorplan, and any check of the LEF
   against the layout.
 * Simulation of the hand-off netlist itself. The bench ran on the final
-  netlists in sign-off (R1), and the TAP sequence above was traced on
+  netlists in sign-off (R2), and the TAP sequence above was traced on
   the RTL only.
 * Test patterns. None were generated, scan shift was simulated but capture
   was not, and fault coverage is not measured.

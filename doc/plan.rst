@@ -340,7 +340,9 @@ What the tester can rely on:
 The ECO was made on the routed layouts of release 1.0 (``make eco``): an AND2
 beside each enable pin on free sites, an inverter per macro fed from the
 nearest net of the ``scan_en`` buffer tree, and a tie cell at each port clock
-gate's test enable. That is 12 cells in a slice and 87 at the top. In func,
+gate's test enable. That is 12 cells in a slice and 87 at the top, and the
+slice took 4 more buffers for neighbouring nets that the route moved (run
+R2). In func,
 capture and mbist ``scan_en`` is held at 0 by case analysis, so the gates add
 only their delay to the enable paths. In shift the path from ``scan_en`` to
 each enable pin is timed at 10 ns with the pin's 4 ns input budget, as the

@@ -521,6 +521,26 @@ slices included. Overflow is global routing's, DRC the detailed router's count.
      -
      - 0
      -
+   * - E1
+     - 956fc70 (1.0 with ``eco/rtl.patch``)
+     - csched_slice
+     - ECO on 1.0's final layout: 12 gates and 4 slew buffers, incremental route
+     - +19.3
+     - 0.0
+     - +6.9
+     - none stored
+     - 0
+     -
+   * - E1
+     - 956fc70 (1.0 with ``eco/rtl.patch``)
+     - csched
+     - ECO on 1.0's final layout: 87 gates and ties, incremental route
+     - +28.4
+     - 0.0
+     - +10.5
+     - none stored
+     - 0
+     -
 
 Records
 -------
@@ -544,3 +564,6 @@ Records
   sign-off runs SO11 to SO14.
 * :doc:`r1-release`: the release run of release 1.0, with its sign-off,
   hand-off views and release bars.
+* :doc:`e0-r2-release-1.1`: release 1.1, the ECO that holds the SRAMs idle in
+  scan shift: the checks failing on 1.0, the ECO stage on 1.0's layouts, its
+  sign-off runs SO15 and SO16, and the release run R2.
