@@ -468,8 +468,9 @@ with the netlist in the integration notes.
 
 While ``scan_en`` is 1, none of the 29 macros is enabled, read or written, and
 the register files' port clocks have no edge (release 1.1 and later). The hold
-follows ``scan_en`` alone, whatever ``test_mode`` is. A tester can rely on the
-following:
+follows ``scan_en`` alone, whatever ``test_mode`` is, because ``scan_en`` is
+what makes the scan flops shift, so it marks exactly the cycles in which the
+flops hold no functional state. A tester can rely on the following:
 
 .. list-table::
    :header-rows: 1
