@@ -268,6 +268,23 @@ Each manifest found that the sign-off report of its ECO configuration
 (``build/signoff/csched_slice_eco1`` and ``build/signoff/csched_eco1``)
 judged the same final DEF and GDS, with the verdict PASS.
 
+Release bars
+------------
+
+``make release SIGNOFF_JOBS=8`` ran the sign-off command with ``--release``
+on the same layouts, one level at a time, in 32 minutes
+(``build/signoff/release.txt``):
+
+::
+
+    SIGNOFF PASS csched_slice_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS csched_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+The whole run took 103 minutes. ``bump_phase_drop`` is the project's own row,
+not one of the command's checks, so it does not stop the release bars, and
+it stays open in release 1.1. A CI run of commit ad80b9f, beside the release
+bars, passed all nine steps in 17 minutes.
+
 Before and after
 ----------------
 
