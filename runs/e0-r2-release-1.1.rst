@@ -285,6 +285,31 @@ not one of the command's checks, so it does not stop the release bars, and
 it stays open in release 1.1. A CI run of commit ad80b9f, beside the release
 bars, passed all nine steps in 17 minutes.
 
+Release 1.0's configurations
+----------------------------
+
+After the release bars, ``make signoff-1.0 SIGNOFF_JOBS=8`` ran in R2's
+build at the same commit, on 1.0's rebuilt layouts, in 37 minutes
+(``build/signoff/summary-1.0.txt``):
+
+::
+
+    SIGNOFF PASS csched_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS csched: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS check-floorplan, check-latency, check-reset, check-scan-slice, check-scan-top,
+         check-flat-timing, check-slvt, check-shift-power
+    FAIL check-shift-power-top
+
+Both of 1.0's configurations still pass, and the record check matched R1's
+figures. The top's shift power check failed: the power run of the top's own
+cells stopped while reading the simulation's activity of 1.0's netlists,
+with a number conversion error in the reader. It passed in R1, whose macro
+models had no watch, and it passes on 1.1's netlists with the new models, so
+the new models' variables in the activity file of 1.0's netlists are the
+likely cause, which was not found. The slice's shift power check of 1.0
+passed (18.65 mW, as in R1). This stays a listed miss of ``make
+signoff-1.0``.
+
 Before and after
 ----------------
 
@@ -344,8 +369,8 @@ What was not run
 ----------------
 
 * The other 31 bump phases on 1.1's layout, only the worst one of 1.0 (E2).
-* ``make signoff-1.0`` and ``make release-1.0`` at this commit. Their
-  layouts are R1's byte for byte, and R1 passed both.
+* ``make release-1.0`` at this commit. Its layouts are R1's byte for byte,
+  and R1 passed it.
 * A capture cycle in simulation. The scan checks shift only, so what a
   capture does to the macros rests on the equivalence and RTL checks with
   ``scan_en`` at 0 and on the bench's runs on the final netlists.
