@@ -1,4 +1,4 @@
-# Cells and hold buffers of a routed layout: make census CENSUS_NAME=name
+# Cells, hold buffers and repeaters of a routed layout: make census CENSUS_NAME=name
 
 CENSUS_NAME ?=
 CENSUS_TOP ?= $(BUILD)/csched/final
@@ -15,10 +15,19 @@ census_db = $(if $(call census_is_flow,$(1),$(2)),$($(1)_RESULTS)/6_final.odb,$(
 census_synth = $(if $(call census_is_flow,$(1),$(2)),$(BUILD)/$(1)/synth/synth.v,$(2)/synth.v)
 CENSUS_VIEWS ?= $(if $(call census_is_flow,csched,$(CENSUS_TOP)),$(SLICE_VIEWS),$(abspath $(CENSUS_TOP)/../views))
 
-CENSUS_INPUTS = $(call census_db,csched,$(CENSUS_TOP)) $(CENSUS_TOP)/final.def $(CENSUS_TOP)/final.v \
-	$(CENSUS_TOP)/final.spef $(call census_synth,csched,$(CENSUS_TOP)) \
-	$(call census_db,csched_slice,$(CENSUS_SLICE)) $(CENSUS_SLICE)/final.def $(CENSUS_SLICE)/final.v \
-	$(CENSUS_SLICE)/final.spef $(call census_synth,csched_slice,$(CENSUS_SLICE)) \
+# An ECO keeps its routed database elsewhere (build/eco1/csched/eco_route.odb).
+# Its cells come from the synthesized netlist of the layout that it was made
+# on (build/flow/csched/synth/synth.v), not from the ECO's own synthesis,
+# which only serves the equivalence check.
+CENSUS_TOP_DB ?= $(call census_db,csched,$(CENSUS_TOP))
+CENSUS_TOP_SYNTH ?= $(call census_synth,csched,$(CENSUS_TOP))
+CENSUS_SLICE_DB ?= $(call census_db,csched_slice,$(CENSUS_SLICE))
+CENSUS_SLICE_SYNTH ?= $(call census_synth,csched_slice,$(CENSUS_SLICE))
+
+CENSUS_INPUTS = $(CENSUS_TOP_DB) $(CENSUS_TOP)/final.def $(CENSUS_TOP)/final.v \
+	$(CENSUS_TOP)/final.spef $(CENSUS_TOP_SYNTH) \
+	$(CENSUS_SLICE_DB) $(CENSUS_SLICE)/final.def $(CENSUS_SLICE)/final.v \
+	$(CENSUS_SLICE)/final.spef $(CENSUS_SLICE_SYNTH) \
 	$(CENSUS_VIEWS)/csched_slice_fast.lib $(CENSUS_VIEWS)/csched_slice_slow.lib $(CENSUS_VIEWS)/csched_slice.lef
 
 # Hold at the fast corner in two modes, latencies alone at the slow one
@@ -36,10 +45,12 @@ census:
 	mkdir -p $(CENSUS_DIR)/inputs/csched $(CENSUS_DIR)/inputs/csched_slice $(CENSUS_DIR)/inputs/views
 
 # Copies, so that a layout run in the meantime cannot mix two layouts
-	cp $(call census_db,csched,$(CENSUS_TOP)) $(CENSUS_TOP)/final.def $(CENSUS_TOP)/final.v \
-		$(CENSUS_TOP)/final.spef $(call census_synth,csched,$(CENSUS_TOP)) $(CENSUS_DIR)/inputs/csched
-	cp $(call census_db,csched_slice,$(CENSUS_SLICE)) $(CENSUS_SLICE)/final.def $(CENSUS_SLICE)/final.v \
-		$(CENSUS_SLICE)/final.spef $(call census_synth,csched_slice,$(CENSUS_SLICE)) $(CENSUS_DIR)/inputs/csched_slice
+	cp $(CENSUS_TOP_DB) $(CENSUS_DIR)/inputs/csched/6_final.odb
+	cp $(CENSUS_TOP_SYNTH) $(CENSUS_DIR)/inputs/csched/synth.v
+	cp $(CENSUS_TOP)/final.def $(CENSUS_TOP)/final.v $(CENSUS_TOP)/final.spef $(CENSUS_DIR)/inputs/csched
+	cp $(CENSUS_SLICE_DB) $(CENSUS_DIR)/inputs/csched_slice/6_final.odb
+	cp $(CENSUS_SLICE_SYNTH) $(CENSUS_DIR)/inputs/csched_slice/synth.v
+	cp $(CENSUS_SLICE)/final.def $(CENSUS_SLICE)/final.v $(CENSUS_SLICE)/final.spef $(CENSUS_DIR)/inputs/csched_slice
 	cp $(CENSUS_VIEWS)/csched_slice_fast.lib $(CENSUS_VIEWS)/csched_slice_slow.lib $(CENSUS_VIEWS)/csched_slice.lef \
 		$(CENSUS_DIR)/inputs/views
 
@@ -82,6 +93,32 @@ census:
 		$(CENSUS_DIR)/inputs/csched_slice/synth.v \
 		--lef $(CELL_LEFS) $(SLICE_MACRO_LEFS) $(TOP_MACRO_LEFS) $(CENSUS_DIR)/inputs/views/csched_slice.lef \
 		--csv $(CENSUS_DIR)/cell_census.csv --table $(CENSUS_DIR)/cell_census.txt
+	python3 $(PROJECT_DIR)/scripts/repeater_groups.py --layout $(CENSUS_NAME) \
+		--def $(CENSUS_DIR)/inputs/csched/final.def --synth $(CENSUS_DIR)/inputs/csched/synth.v \
+		--lef $(CELL_LEFS) $(TOP_MACRO_LEFS) $(CENSUS_DIR)/inputs/views/csched_slice.lef \
+		--csv $(CENSUS_DIR)/repeaters.csv --table $(CENSUS_DIR)/repeaters.txt
 
 	cat $(CENSUS_DIR)/hold_groups.txt
 	column -s, -t < $(CENSUS_DIR)/latency.csv
+
+# Power of the top by class from a sign-off run:
+# make power-classes POWER_SIGNOFF=build/signoff/csched_eco1 POWER_NAME=name
+POWER_SIGNOFF ?=
+POWER_NAME ?=
+POWER_SYNTH ?= $(BUILD)/csched/synth/synth.v
+POWER_SLICE_LEF ?= $(SLICE_VIEWS)/csched_slice.lef
+POWER_LIMITS ?= $(PROJECT_DIR)/signoff/csched.limits.toml
+POWER_DIR = $(PROJECT_DIR)/build/census/$(POWER_NAME)_power
+
+.PHONY: power-classes
+power-classes:
+	@[ -n "$(POWER_SIGNOFF)" ] && [ -n "$(POWER_NAME)" ] || { echo "power-classes: POWER_SIGNOFF and POWER_NAME must be given"; exit 1; }
+	@for file in $(POWER_SIGNOFF)/report.json $(POWER_SIGNOFF)/power/instances.tsv $(POWER_SIGNOFF)/layout/final.def \
+		$(POWER_SYNTH) $(POWER_SLICE_LEF) $(POWER_LIMITS); do \
+	[ -r $$file ] || { echo "power-classes: missing $$file"; exit 1; }; \
+	done
+	mkdir -p $(POWER_DIR)
+	python3 $(PROJECT_DIR)/scripts/power_classes.py --name $(POWER_NAME) --signoff $(POWER_SIGNOFF) \
+		--def $(POWER_SIGNOFF)/layout/final.def --synth $(POWER_SYNTH) --limits $(POWER_LIMITS) \
+		--lef $(CELL_LEFS) $(TOP_MACRO_LEFS) $(POWER_SLICE_LEF) \
+		--csv $(POWER_DIR)/power_classes.csv --table $(POWER_DIR)/power_classes.txt

@@ -14,7 +14,8 @@ class CensusError(Exception):
 
 # Classes in report order, each with its rows
 CLASSES = OrderedDict([
-    ("logic", ["synthesized", "copies of synthesized cells", "remapped by setup repair", "tie cells"]),
+    ("logic", ["synthesized", "copies of synthesized cells", "remapped by setup repair", "tie cells",
+               "ECO gates (eco1)"]),
     ("scan flops", ["scan flops"]),
     ("other flops and latches", ["flops", "lockup latches", "other latches"]),
     ("repeaters", ["setup repair (rebuffer)", "design repair (max_length, load_slew, wire)",
@@ -35,7 +36,7 @@ FLOW_NAMES = [
     (r"hold\d+", "hold buffers", "hold repair (hold)"),
     (r"rebuffer\d+", "repeaters", "setup repair (rebuffer)"),
     (r"(max_length|load_slew|wire)\d+", "repeaters", "design repair (max_length, load_slew, wire)"),
-    (r"slew_\d+", "repeaters", "slew repair on the routed design (slew)"),
+    (r"(eco\d+_)?slew_\d+", "repeaters", "slew repair on the routed design (slew)"),
     (r"input\d+", "repeaters", "input port buffers"),
     (r"port_buffer_\d+", "repeaters", "input port buffers"),
     (r"output\d+", "repeaters", "output port buffers"),
@@ -47,6 +48,9 @@ FLOW_NAMES = [
     (r"remap\d+", "logic", "remapped by setup repair"),
 ]
 FLOW_PATTERNS = [(re.compile(pattern + "$"), group, row) for pattern, group, row in FLOW_NAMES]
+
+# Gates that a functional ECO adds next to a macro, named after its unit
+ECO_GATE = re.compile(r"(\S+\.)?eco\d+_(scan_en_inverter|hold_\w+|tie_\w+)$")
 
 REPEATER_MASTER = re.compile(r"(BUF|HB|INV|CKINV)\w*_ASAP7_")
 
@@ -256,6 +260,10 @@ def classify(name, master, masters, synthesized, clock_drivers):
         return "other flops and latches", "other latches"
     if master.startswith("ICG"):
         return "clock tree", "clock gates"
+    if ECO_GATE.match(name):
+        if name in synthesized:
+            raise CensusError(f"{name} has an ECO's name but is in the synthesized netlist")
+        return "logic", "ECO gates (eco1)"
     if master.startswith("TIE"):
         return "logic", "tie cells"
     for pattern, group, row in FLOW_PATTERNS:
