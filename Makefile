@@ -213,3 +213,4 @@ include signoff.mk
 include census.mk
 include handoff.mk
 include eco.mk
+include margin.mk
