@@ -214,3 +214,4 @@ include census.mk
 include handoff.mk
 include eco.mk
 include margin.mk
+include phases.mk

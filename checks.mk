@@ -199,6 +199,14 @@ SHIFT_TOP_SLICES := u_slice0 u_slice1 u_slice2 u_slice3
 SHIFT_TOP_LIMITS := $(PROJECT_DIR)/signoff/csched.limits.toml $(PROJECT_DIR)/signoff/csched_slice.limits.toml
 SHIFT_TOP_FROM := 1728
 SHIFT_TOP_CYCLES := 2752
+SHIFT_TOP_SCOPE := csched_scan_tb/dut
+SHIFT_TOP_VCD := $(SHIFT_TOP_DIR)/sim/power.vcd
+
+# The power runs read a copy of the bench's VCD with only the wire and reg
+# variables under the design. The reader has no parse for the macro models'
+# real variables: it takes the identifier after a real value for the next
+# change, or for a time stamp when the identifier begins with #.
+check-shift-power-top: export ACTIVITY_DROPPED = $(SHIFT_TOP_DIR)/sim/dropped.txt
 
 check-shift-power-top:
 	rm -rf $(SHIFT_TOP_DIR)
@@ -217,19 +225,22 @@ check-shift-power-top:
 		+cycles=$(SHIFT_TOP_CYCLES) +trace=scan_trace.txt +activity=shift.vcd +activity_from=$(SHIFT_TOP_FROM) > run.log 2>&1
 	grep -q '^SCAN ACTIVITY' $(SHIFT_TOP_DIR)/sim/run.log
 	grep -q '^SCAN TRACE $(SHIFT_TOP_CYCLES) cycles' $(SHIFT_TOP_DIR)/sim/run.log
+	python3 $(PROJECT_DIR)/scripts/prepare_vcd.py --scope $(SHIFT_TOP_SCOPE) --dropped $(ACTIVITY_DROPPED) \
+		$(SHIFT_TOP_DIR)/sim/shift.vcd $(SHIFT_TOP_VCD) | tee $(SHIFT_TOP_DIR)/sim/prepare.log; \
+	[ $${PIPESTATUS[0]} -eq 0 ]
 
 	$(call shift_libs,$(TOP_MACRO_LIBS) $(SHIFT_TOP_SLICE_VIEW) $(SLICE_MACRO_LIBS),$(SHIFT_TOP_DIR)/libs)
 
 # The top's own cells and SRAMs
 	$(call shift_power_run,csched,$(CELL_LEFS) $(TOP_MACRO_LEFS) $(SLICE_VIEWS)/csched_slice.lef,\
 		$(TYPICAL_LIBS) $(addprefix $(SHIFT_TOP_DIR)/libs/,$(notdir $(TOP_MACRO_LIBS) $(SHIFT_TOP_SLICE_VIEW))),\
-		$(SHIFT_TOP_DEF),$(SHIFT_TOP_SPEF),csched_scan_tb/dut,$(SHIFT_TOP_DIR)/sim/shift.vcd,$(SHIFT_TOP_DIR)/csched)
+		$(SHIFT_TOP_DEF),$(SHIFT_TOP_SPEF),$(SHIFT_TOP_SCOPE),$(SHIFT_TOP_VCD),$(SHIFT_TOP_DIR)/csched)
 
 # Each slice
 	for slice in $(SHIFT_TOP_SLICES); do \
 	$(call shift_power_run,csched_slice,$(CELL_LEFS) $(SLICE_MACRO_LEFS),\
 		$(TYPICAL_LIBS) $(addprefix $(SHIFT_TOP_DIR)/libs/,$(notdir $(SLICE_MACRO_LIBS))),\
-		$(SHIFT_DEF),$(SHIFT_TOP_SLICE_SPEF),csched_scan_tb/dut/$$slice,$(SHIFT_TOP_DIR)/sim/shift.vcd,\
+		$(SHIFT_DEF),$(SHIFT_TOP_SLICE_SPEF),$(SHIFT_TOP_SCOPE)/$$slice,$(SHIFT_TOP_VCD),\
 		$(SHIFT_TOP_DIR)/$$slice) || exit 1; done
 
 	python3 $(PROJECT_DIR)/scripts/check_shift_power.py --report $(SHIFT_TOP_SIGNOFF)/report.json \

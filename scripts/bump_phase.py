@@ -4,6 +4,7 @@
 import argparse
 import re
 import sys
+import tomllib
 
 BUMP_PITCH = 50.0
 BUMP_SIZE = 16.0
@@ -137,7 +138,7 @@ def feed_points(width, height, straps, shift_x, shift_y):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--def", dest="def_path", help="default: the configuration's [files] def")
     parser.add_argument("--config", required=True)
     parser.add_argument("--shift-x", type=float, default=0.0)
     parser.add_argument("--shift-y", type=float, default=0.0)
@@ -146,6 +147,11 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
+    if args.def_path is None:
+        with open(args.config, "rb") as handle:
+            args.def_path = tomllib.load(handle).get("files", {}).get("def")
+        if not args.def_path:
+            raise SystemExit(f"bump_phase: {args.config} names no [files] def")
     width, height, straps = read_def(args.def_path)
     sources, bumps = feed_points(width, height, straps, args.shift_x, args.shift_y)
     for net in ("VDD", "VSS"):

@@ -7,6 +7,31 @@ foreach lib $::env(LIBS) {
 }
 read_def $::env(DEF)
 
+# Variables left out of a prepared activity file must name no cell pin.
+if {[info exists ::env(ACTIVITY_DROPPED)]} {
+    set prefix $::env(SCOPE)/
+    set listing [open $::env(ACTIVITY_DROPPED)]
+    set checked 0
+    while {[gets $listing line] >= 0} {
+        lassign [split $line " "] name kind width
+        if {![string is integer -strict $width]} {
+            error "cannot read $::env(ACTIVITY_DROPPED): $line"
+        }
+        if {[string first $prefix $name] != 0} continue
+        set local [string range $name [string length $prefix] end]
+        set pins [get_pins -quiet [list $local]]
+        if {$width > 1} {
+            lappend pins {*}[get_pins -quiet [list "$local\[*\]"]]
+        }
+        if {[llength $pins] > 0} {
+            error "the activity file lost $kind variable $name of pin [get_full_name [lindex $pins 0]]"
+        }
+        incr checked
+    }
+    close $listing
+    puts "DROPPED $checked variables under the scope, none on a pin"
+}
+
 # The SPEF names its own divider, and the design's names hold dots.
 sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(SPEF)] 1]
 read_spef $::env(SPEF)
