@@ -215,3 +215,4 @@ include handoff.mk
 include eco.mk
 include margin.mk
 include phases.mk
+include v12.mk
