@@ -198,12 +198,18 @@ grt-top: $(BUILD)/csched/grt.def
 route-top: $(BUILD)/csched/route.def
 final-top: $(BUILD)/csched/final/final.gds
 
-check-floorplan: $(BUILD)/csched_slice/place.def $(BUILD)/csched/place.def
+# The top's placed database and settings; release 1.2 names its own
+FLOORPLAN_TOP ?= csched
+FLOORPLAN_TOP_DB ?= $(BUILD)/$(FLOORPLAN_TOP)/orfs/results/asap7/csched/base/3_6_place_repair_timing.odb
+
+check-floorplan: $(BUILD)/csched_slice/place.def $(BUILD)/$(FLOORPLAN_TOP)/place.def
 	for level in csched_slice csched; do \
-	LEVEL=$$level DB=$(BUILD)/$$level/orfs/results/asap7/$$level/base/3_6_place_repair_timing.odb \
-	CONFIG=$(FLOW_DIR)/$$level/config.mk \
-	$(call run_layout_script,$(PROJECT_DIR)/scripts/check_floorplan.tcl,$(BUILD)/$$level/check_floorplan.log); \
-	status=$$?; grep -E "^(PASS|FAIL|ERROR)|misses" $(BUILD)/$$level/check_floorplan.log; \
+	db=$(BUILD)/$$level/orfs/results/asap7/$$level/base/3_6_place_repair_timing.odb; \
+	config=$(FLOW_DIR)/$$level/config.mk; log=$(BUILD)/$$level/check_floorplan.log; \
+	if [ $$level = csched ]; then db=$(FLOORPLAN_TOP_DB); config=$(FLOW_DIR)/$(FLOORPLAN_TOP)/config.mk; \
+	log=$(BUILD)/$(FLOORPLAN_TOP)/check_floorplan.log; fi; \
+	LEVEL=$$level DB=$$db CONFIG=$$config $(call run_layout_script,$(PROJECT_DIR)/scripts/check_floorplan.tcl,$$log); \
+	status=$$?; grep -E "^(PASS|FAIL|ERROR)|misses" $$log; \
 	[ $$status -eq 0 ] || exit $$status; done
 
 include ci.mk

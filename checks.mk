@@ -132,6 +132,8 @@ SHIFT_SPEF := $(firstword $(wildcard $(SHIFT_SIGNOFF)/parasitics/TT.spef) $(csch
 SHIFT_FROM := 320
 SHIFT_CYCLES := 1344
 SHIFT_FUNCTIONAL_MW ?=
+SHIFT_SCOPE := csched_slice_scan_tb/dut
+SHIFT_VCD := $(SHIFT_DIR)/sim/power.vcd
 
 # Liberty of a power run: $(call shift_libs,libraries,folder)
 # Clocked output arcs of the SRAMs and slices become combinational in our
@@ -172,11 +174,14 @@ check-shift-power:
 		+cycles=$(SHIFT_CYCLES) +trace=scan_trace.txt +activity=shift.vcd +activity_from=$(SHIFT_FROM) > run.log 2>&1
 	grep -q '^SCAN ACTIVITY' $(SHIFT_DIR)/sim/run.log
 	grep -q '^SCAN TRACE $(SHIFT_CYCLES) cycles' $(SHIFT_DIR)/sim/run.log
+	python3 $(PROJECT_DIR)/scripts/prepare_vcd.py --scope $(SHIFT_SCOPE) --dropped $(SHIFT_DIR)/sim/dropped.txt \
+		$(SHIFT_DIR)/sim/shift.vcd $(SHIFT_VCD) | tee $(SHIFT_DIR)/sim/prepare.log; \
+	[ $${PIPESTATUS[0]} -eq 0 ]
 
 	$(call shift_libs,$(SLICE_MACRO_LIBS),$(SHIFT_DIR)/power)
 	$(call shift_power_run,csched_slice,$(CELL_LEFS) $(SLICE_MACRO_LEFS),\
 		$(TYPICAL_LIBS) $(addprefix $(SHIFT_DIR)/power/,$(notdir $(SLICE_MACRO_LIBS))),\
-		$(SHIFT_DEF),$(SHIFT_SPEF),csched_slice_scan_tb/dut,$(SHIFT_DIR)/sim/shift.vcd,$(SHIFT_DIR)/power)
+		$(SHIFT_DEF),$(SHIFT_SPEF),$(SHIFT_SCOPE),$(SHIFT_VCD),$(SHIFT_DIR)/power)
 
 	python3 $(PROJECT_DIR)/scripts/check_shift_power.py --report $(SHIFT_SIGNOFF)/report.json \
 		--corner TT --layout $(SHIFT_DEF) --run $(SHIFT_DIR)/power \
@@ -207,6 +212,7 @@ SHIFT_TOP_VCD := $(SHIFT_TOP_DIR)/sim/power.vcd
 # real variables: it takes the identifier after a real value for the next
 # change, or for a time stamp when the identifier begins with #.
 check-shift-power-top: export ACTIVITY_DROPPED = $(SHIFT_TOP_DIR)/sim/dropped.txt
+check-shift-power: export ACTIVITY_DROPPED = $(SHIFT_DIR)/sim/dropped.txt
 
 check-shift-power-top:
 	rm -rf $(SHIFT_TOP_DIR)

@@ -34,12 +34,13 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -eq $(words $(CI_STEPS)) ]
 
-# Release 1.1's configurations, whose bench and RTL are the patched copies
+# Release 1.2's configurations: 1.1's slice and 1.2's top, whose bench and
+# RTL are 1.1's patched copies
 ci-signoff-slice: eco-src
 	$(call signoff_step,signoff/csched_slice_eco1.toml,$(CI_DIR)/signoff_slice,--only $(CI_CHECKS))
 
 ci-signoff-top: eco-src
-	$(call signoff_step,signoff/csched_eco1.toml,$(CI_DIR)/signoff_top,--only $(CI_CHECKS))
+	$(call signoff_step,signoff/csched_v12.toml,$(CI_DIR)/signoff_top,--only $(CI_CHECKS))
 
 # The placed slice must have every endpoint constrained, every constraint
 # matching something, legal macros and every supply pin connected.

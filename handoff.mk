@@ -6,9 +6,9 @@ HANDOFF_MODES := func shift capture mbist
 HANDOFF_THREADS := 4
 HANDOFF_RUN ?=
 
-# Inputs, release 1.1's layouts unless RELEASE=1.0. They are only read, and
-# each can point at a frozen copy.
-RELEASE ?= 1.1
+# Inputs, release 1.2's layouts unless RELEASE=1.1 or 1.0. They are only
+# read, and each can point at a frozen copy.
+RELEASE ?= 1.2
 ifeq ($(RELEASE),1.0)
 HANDOFF_SLICE_FINAL ?= $(BUILD)/csched_slice/final
 HANDOFF_SLICE_DB ?= $(csched_slice_RESULTS)/6_final.odb
@@ -16,15 +16,27 @@ HANDOFF_TOP_FINAL ?= $(BUILD)/csched/final
 HANDOFF_TOP_DB ?= $(csched_RESULTS)/6_final.odb
 HANDOFF_SLICE_VIEWS ?= $(SLICE_VIEWS)
 HANDOFF_RTL ?= $(PROJECT_DIR)/rtl
-HANDOFF_SIGNOFF_SUFFIX ?=
-else
+HANDOFF_SLICE_SIGNOFF ?= csched_slice
+HANDOFF_TOP_SIGNOFF ?= csched
+else ifeq ($(RELEASE),1.1)
 HANDOFF_SLICE_FINAL ?= $(ECO_SLICE)/final
 HANDOFF_SLICE_DB ?= $(ECO_SLICE)/eco_route.odb
 HANDOFF_TOP_FINAL ?= $(ECO_TOP)/final
 HANDOFF_TOP_DB ?= $(ECO_TOP)/eco_route.odb
 HANDOFF_SLICE_VIEWS ?= $(ECO_SLICE_VIEWS)
 HANDOFF_RTL ?= $(ECO_SRC)/rtl
-HANDOFF_SIGNOFF_SUFFIX ?= _eco1
+HANDOFF_SLICE_SIGNOFF ?= csched_slice_eco1
+HANDOFF_TOP_SIGNOFF ?= csched_eco1
+else
+# Release 1.2: a new top with release 1.1's slices and RTL
+HANDOFF_SLICE_FINAL ?= $(ECO_SLICE)/final
+HANDOFF_SLICE_DB ?= $(ECO_SLICE)/eco_route.odb
+HANDOFF_TOP_FINAL ?= $(V12)/final
+HANDOFF_TOP_DB ?= $(V12_RESULTS)/6_final.odb
+HANDOFF_SLICE_VIEWS ?= $(ECO_SLICE_VIEWS)
+HANDOFF_RTL ?= $(ECO_SRC)/rtl
+HANDOFF_SLICE_SIGNOFF ?= csched_slice_eco1
+HANDOFF_TOP_SIGNOFF ?= csched_v12
 endif
 
 .PHONY: handoff handoff-slice handoff-top views-top
@@ -46,6 +58,8 @@ HANDOFF_csched_slice_FINAL = $(HANDOFF_SLICE_FINAL)
 HANDOFF_csched_slice_DB = $(HANDOFF_SLICE_DB)
 HANDOFF_csched_FINAL = $(HANDOFF_TOP_FINAL)
 HANDOFF_csched_DB = $(HANDOFF_TOP_DB)
+HANDOFF_csched_slice_SIGNOFF = $(HANDOFF_SLICE_SIGNOFF)
+HANDOFF_csched_SIGNOFF = $(HANDOFF_TOP_SIGNOFF)
 
 define handoff_check_inputs
 @for input in $(call handoff_inputs,$(1)); do \
@@ -172,7 +186,7 @@ cd $(HANDOFF_DIR)/$(1) && sha256sum $(1).gds $(1).def $(1).v $(1).spef $(1).lef 
 LEVEL=$(1) RUN=$(HANDOFF_RUN) COMMIT=$$(git -C $(PROJECT_DIR) rev-parse HEAD) \
 	DIRTY="$$(git -C $(PROJECT_DIR) status --porcelain | awk '{print $$2}' | tr '\n' ' ')" \
 	DB=$(HANDOFF_$(1)_DB) FINAL=$(HANDOFF_$(1)_FINAL) SLICE_VIEWS=$(HANDOFF_SLICE_VIEWS) \
-	SIGNOFF_NAME=$(1)$(HANDOFF_SIGNOFF_SUFFIX) \
+	SIGNOFF_NAME=$(HANDOFF_$(1)_SIGNOFF) \
 	OUT=$(HANDOFF_DIR)/$(1) tclsh $(PROJECT_DIR)/scripts/handoff_manifest.tcl
 endef
 

@@ -10,6 +10,7 @@ MARGIN_DB ?= $(csched_RESULTS)/5_1_grt.odb
 MARGIN_SDC ?= $(MARGIN_DB:.odb=.sdc)
 MARGIN_LEVEL_DIR ?= flow/csched
 MARGIN_VIEWS ?= $(SLICE_VIEWS)
+MARGIN_SLOW_CTS ?= $(MARGIN_VIEWS)/csched_slice_slow_cts.lib
 MARGIN_REROUTE ?= 1
 MARGIN_DIR = $(PROJECT_DIR)/build/margin/$(MARGIN_NAME)
 MARGIN_THREADS := 4
@@ -17,7 +18,7 @@ MARGIN_TIMEOUT := 900
 
 # Libraries and views as the top's settings give them for global routing
 MARGIN_LEFS = $(CELL_LEFS) $(TOP_MACRO_LEFS) $(MARGIN_VIEWS)/csched_slice.lef
-MARGIN_SLOW_LIBS = $(SLOW_LIBS) $(TOP_MACRO_LIBS) $(MARGIN_VIEWS)/csched_slice_slow_cts.lib
+MARGIN_SLOW_LIBS = $(SLOW_LIBS) $(TOP_MACRO_LIBS) $(MARGIN_SLOW_CTS)
 MARGIN_FAST_LIBS = $(FAST_LIBS) $(TOP_MACRO_LIBS) $(MARGIN_VIEWS)/csched_slice_fast.lib
 
 .PHONY: grt-margin

@@ -4,7 +4,7 @@
 # the layout is in flow/csched_v12. Each stage starts from the database
 # that the stage before it saved.
 
-V12 := $(BUILD)/csched_v12
+V12 ?= $(BUILD)/csched_v12
 V12_WORK := $(V12)/orfs
 V12_RESULTS := $(V12_WORK)/results/asap7/csched/base
 V12_CONFIG := $(FLOW_DIR)/csched_v12/config.mk
