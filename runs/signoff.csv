@@ -101,3 +101,29 @@ csched_slice_eco1,setup_slack_ns,0.034582
 csched_slice_eco1,synth_cells,12182
 csched_slice_eco1,timed_endpoints,24311
 csched_slice_eco1,wire_length_um,90078.5
+csched_v12,bench_beats_per_full_wave,8
+csched_v12,bench_cycles,7994
+csched_v12,bench_launch_lanes_per_cycle,4
+csched_v12,bench_random_lanes_per_cycle,2.6362
+csched_v12,bench_random_mean_wave_size,21.8755
+csched_v12,bench_random_records_per_cycle,2.583
+csched_v12,bench_skew_id_records_per_cycle,1.1669
+csched_v12,bench_skew_slice_records_per_cycle,1.0893
+csched_v12,bench_starved_wave_latency_cycles,239
+csched_v12,bench_storage_full_records_held,2182
+csched_v12,bench_suspend_records_per_cycle,4
+csched_v12,bench_workload_window_end_ns,7340
+csched_v12,bench_workload_window_start_ns,3813.18
+csched_v12,cell_area_um2,3993.36
+csched_v12,core_area_um2,71217.1
+csched_v12,die_area_um2,71407.5
+csched_v12,excepted_endpoints,1180
+csched_v12,exceptions,11
+csched_v12,hold_slack_ns,0.010272
+csched_v12,max_delays_ns,21.176
+csched_v12,period_ns,1.176
+csched_v12,power_mw,240.818
+csched_v12,setup_slack_ns,0.0371
+csched_v12,synth_cells,12032
+csched_v12,timed_endpoints,49949
+csched_v12,wire_length_um,980081
