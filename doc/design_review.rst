@@ -490,3 +490,88 @@ hazards of the fix, each with what covers it.
      - The ECO stage buffers any net over its slew or load limit after the
        route, and routes again (4 buffers at the slice, none at the top).
      - ``signoff`` electrical check in every mode and corner
+
+New layout of the top (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 lays out the top of release 1.1 again, from its floorplan on,
+in the same outline and pins and with 1.1's slices, to take out the hold
+buffers that the top carried (6,240 of its 32,923 cells). The RTL, the
+slices and the bench are 1.1's. The changes are in the top's own layout
+scripts (``flow/csched_v12``): delay cells in place of the suspend data
+inputs' port buffers, the input clock units fed from an earlier net where
+the tree's stages are too long, no hold repair before routing, and hold
+repaired on the routed top with the kit's delay cells. Each hazard below is
+one that a new layout of the top brings, with the run that covers it. The
+runs are in ``runs/``, release 1.2's record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 25
+
+   * -
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H2
+     - The suspend inputs have no minimum delay and their skid registers
+       sit at the pins, so every bit must be padded for the clock spread.
+       A register clocked after the mean arrival costs hold cells on both
+       registers that each bit feeds, and the tree's latencies after
+       routing differed from the estimate at the tree by up to 30 ps.
+     - serious
+     - A delay cell (HB4xp67) in place of each data bit's port buffer, the
+       input units early where the tree allows, and hold repaired only on
+       the routed design, with a margin of 20 ps since sign-off read these
+       paths 4 to 7 ps below the repair.
+     - ``signoff`` hold in every mode and corner, least +10.3 ps, at
+       ``susp1_data[19]`` (R3); the census's suspend group, 553 cells
+       (R3); flat timing, hold +11.6 ps (R3)
+   * - H2a
+     - The slices' views are 1.1's, and a new top tree must meet their
+       port budgets and clock pins as 1.1's did: the slice registers sit at
+       their mean latency behind the pin, and the top's leaves aim at it.
+     - serious
+     - The tree builder reads the ECO slice's slow view with its longest
+       clock path moved to the registers' mean latency, written again from
+       the ECO slice and compared byte for byte with 1.1's view.
+     - ``make final-v12`` (``cmp`` of the view); flat timing of the top
+       with four routed slices, setup +35.2 ps and hold +11.6 ps (R3);
+       ``signoff`` clocks, port skew 49.6 ps within 58.8 ps (R3)
+   * - H2b
+     - The chains are stitched again by place after the new placement. A
+       chain could change length, lose its lockup latch or end on a
+       synchronizer's first stage.
+     - serious
+     - The stitching script is 1.0's, unchanged: equal shares of the top's
+       flops, a lockup latch at each clock change and where a chain leaves
+       a slice, and a plain flop last.
+     - ``make check-scan-top`` on the final netlist with the slices'
+       netlists, every chain shifted through (R3); ``make
+       check-floorplan`` (chains and lengths within 1%); ``signoff``
+       crossings
+   * - H2c
+     - The static drop at the package's bump phases follows the top's
+       placement and current, and straps or macro moves made for it take
+       routing tracks (T29's straps quadrupled the overflow).
+     - moderate
+     - No strap or macro moved. The descriptor table in the eastmost logic
+       column left rail pieces unfed (V9), so the grid is 1.1's.
+     - ``signoff`` IR at the judged phase (R3); all 32 phases by ``make
+       bump-phases`` (R3); ``bump_phase_drop`` stays pending
+   * - H2d
+     - Hold cells put in on the routed top move cells and reroute their
+       nets, which can leave routing violations or break setup.
+     - moderate
+     - The repair on the routed top runs setup first, then hold only at the
+       ends that miss the margin, then setup again, and routes every net
+       whose pins changed.
+     - ``signoff`` routing and DRC, no violation, and setup +37.1 ps (R3)
+   * - H2e
+     - The delay cells are of the kit's xp family, which the flow's list
+       bars elsewhere for pin access.
+     - minor
+     - Hold repair alone may take them. Release 1.0's routed repair already
+       placed 2,094 of them.
+     - ``signoff`` DRC and LVS (R3)

@@ -77,9 +77,9 @@ Sign-off judges the static drop with the package's bump array placed so
 that a VDD bump is centred 12.5 um from the block's west edge and 30.1 um
 from its south edge. The other rail's bumps then stand at (12.5, 80.1) um and
 (62.5, 30.1) um, and the pattern repeats every 100 um along the strip. At
-that phase the top drops 1.89% at full rate against its 2.0% share (run T30,
-the layout that SO11, SO13 and R1 rebuilt). Over one period of the pattern the drop depends on
-where the array falls:
+that phase the top of release 1.2 drops 1.89% at full rate against its 2.0%
+share (run R3). Over one period of the pattern the drop depends on where the
+array falls (R3, ``make bump-phases``):
 
 .. list-table::
    :header-rows: 1
@@ -89,9 +89,9 @@ where the array falls:
      - Worst drop
    * - north -25 um (three rows on the block)
      - 8 of 8
-     - 1.69%
+     - 1.68%
    * - north -12.5 um
-     - 6 of 8 (all but east 0 and 75 um)
+     - 7 of 8 (all but east 75 um)
      - 2.08%
    * - rows centred
      - 6 of 8 (all but east 25 and 75 um)
@@ -106,12 +106,11 @@ the bottom register file of the westmost launch queue stack. That is the
 top's own cell, where no slice drop adds, so the requirement's 3% at 1.25
 times full rate (2.4% at full rate) still holds there, but the top's 2.0%
 share does not. The GPU floorplan should therefore place the block at one of
-the 22 phases that meet 2.0%. Each figure is the sign-off's drop analysis
+the 23 phases that meet 2.0%. Each figure is the sign-off's drop analysis
 with only the feed points moved (``scripts/bump_phase.py``), and the run
-record of T26 to SO14 lists every phase. The table is of release 1.0's
-layout. On release 1.1's, the judged phase reads 1.89% (R2) and the worst
-phase 2.383% at the same register file (run E2); the other phases were not
-run again, since the ECO added only 87 small cells at the top.
+record of release 1.2 lists every phase. On releases 1.0 and 1.1 the same
+phases met the share but north -12.5 um at east 0 um, which 1.2 meets (run
+T30, and 2.383% at the worst phase of 1.1, run E2).
 
 Supply
 ------
@@ -138,13 +137,13 @@ the drop was judged with it.
      - Scan shift
      - Run
    * - ``csched`` with four slices, at its bumps
-     - 242.40 mW
-     - 106.75 mW (113.55 mW in release 1.0, R1)
-     - R2, ``make check-shift-power-top``
+     - 240.82 mW (242.40 mW in release 1.1, R2)
+     - 106.61 mW (106.75 mW in 1.1, R2; 113.55 mW in 1.0, R1)
+     - R3, ``make check-shift-power-top``
    * - ``csched_slice``, each, at its pins
      - 31.74 mW
      - 18.62 mW (18.65 mW in release 1.0, R1)
-     - R2, ``make check-shift-power``
+     - R3, ``make check-shift-power``
 
 The limit is 3% static drop per rail at 1.25 times the heavier power, which is
 2.4% at full rate. The drops of the two levels add, so the 2.4% is shared out
@@ -159,16 +158,16 @@ between them:
      - Run
    * - top, 2.0%
      - from the bumps to the slices' pins
-     - 1.89% (VSS) and 1.87% (VDD) at the judged phase
-     - R2
+     - 1.89% (VSS) and 1.86% (VDD) at the judged phase
+     - R3
    * - top, 2.0%
      - from the bumps to the slices' pins
-     - 2.38% at the worst phase, 22 of 32 phases within 2.0%
-     - T30
+     - 2.38% at the worst phase, 23 of 32 phases within 2.0%
+     - R3
    * - slice, 0.4%
      - from the slice's pins to its cells
      - 0.160%
-     - R2
+     - R3
 
 Clocks and resets
 -----------------
@@ -200,7 +199,7 @@ Clocks and resets
 The three clocks are asynchronous to each other outside shift. In shift the
 GPU must bring ``clk`` and ``hclk`` to the pins in phase, from one source. A
 chain of buffers at the ``hclk`` pin brings the ``hclk`` registers to the
-``clk`` registers' latency, about 427 ps against 452 ps at SS (run R2, the
+``clk`` registers' latency, about 421 ps against 452 ps at SS (run R3, the
 sign-off's clock check). The Liberty views carry the block's insertion delay
 in their arcs, with no source latency.
 
@@ -328,17 +327,17 @@ corner.
    * - ``csched_slice``, all four modes
      - +34.6 ps
      - +6.9 ps
-     - R2
+     - R3
    * - ``csched``, all four modes
-     - +31.2 ps
-     - +11.3 ps
-     - R2
+     - +37.1 ps
+     - +10.3 ps
+     - R3
    * - flat, the top with its four slices, every mode
-     - +42.5 ps
-     - +10.5 ps
-     - R2, ``make check-flat-timing``
+     - +35.2 ps
+     - +11.6 ps
+     - R3, ``make check-flat-timing``
 
-In R2 the port registers' clocks arrived within 43.8 ps of the mean,
+In R3 the port registers' clocks arrived within 49.6 ps of the mean,
 against 58.8 ps allowed.
 
 Time the block in the GPU with its Liberty views, ``csched_slow.lib`` for
@@ -401,7 +400,7 @@ west region and the channels, and ends with a share of the ``hclk`` flops in
 the east strip, the last of which drives ``scan_out[k]`` next to its pin. A
 lockup latch stands at each slice's exit and where the chain passes from the
 ``clk`` flops to the ``hclk`` flops, five in each chain. The routed top's
-chains hold 1,672 to 1,674 flops, within 0.12% of each other (R2). ASAP7's
+chains hold 1,672 to 1,674 flops, within 0.12% of each other (R3). ASAP7's
 scan flop has only an inverted output, so a chain inverts at every flop whose
 scan input takes the previous flop's ``QN``. The chains were shifted through
 the routed netlists in simulation, the slice's alone (``make
@@ -510,7 +509,7 @@ This sequence was run in simulation on the RTL, in the testbench's
 second run of the same test with that fault left out of the list, it returned
 0x0002. The refused start on macro 29 returned 0x0008 in both. Sign-off runs
 the same test on the final netlists of both levels, where March C- gives the
-expected result on all 29 macros, injected faults included (R2).
+expected result on all 29 macros, injected faults included (R3).
 
 Read the result before the core reset that must follow a run, because
 ``rst_n`` clears done, fail and the failing address. A run leaves the
@@ -522,8 +521,10 @@ else.
 Hand-off views
 --------------
 
-The views of release 1.1 come from run R2, and those of release 1.0 from
-run R1 (``make handoff RELEASE=1.0``). ``make handoff HANDOFF_RUN=RUN``
+The views of release 1.2 come from run R3, those of release 1.1 from run R2
+(``make handoff RELEASE=1.1``) and those of release 1.0 from run R1
+(``RELEASE=1.0``). Release 1.2's top has new views; its slice views are
+1.1's. ``make handoff HANDOFF_RUN=RUN``
 builds the hand-off views of both levels from the layouts that sign-off run
 ``RUN`` judged, each into
 ``build/handoff/LEVEL/``: GDS (the top's with the slice merged in), DEF, LEF,
@@ -551,7 +552,7 @@ written from them. None of the following was run on them:
 * DRC and LVS of the block in a GPU floorplan, and any check of the LEF
   against the layout.
 * Simulation of the hand-off netlist itself. The bench ran on the final
-  netlists in sign-off (R2), and the TAP sequence above was traced on
+  netlists in sign-off (R3), and the TAP sequence above was traced on
   the RTL only.
 * Test patterns. None were generated, scan shift was simulated but capture
   was not, and fault coverage is not measured.

@@ -543,6 +543,12 @@ every other cell out. With the ports in regions over the north channel, the
 bus repeaters went down the channels between slices and their wires
 overflowed there (runs T5 to T10).
 
+In the layouts the placer draws the launch stages to the west region's east
+edge rather than into the channels, so each launch bus reaches the launch
+queue in one cycle. Release 1.2 tried regions for them in the channels: with
+all six stages there global routing overflowed, and with the first stages of
+slices 2 and 3 alone setup fell to +12 ps (runs V4 and V12 in ``runs/``).
+
 The same buses set the M6 demand. Over slice 0 the top carries the four
 suspend buses (612 wires, since each reaches all four slices) and the launch
 buses of slices 1 to 3 (about 480 wires), some 1,100 horizontal wires; the
@@ -663,7 +669,18 @@ leaf whose registers are four in five on input paths is fed from a net
 higher up the tree, 15 to 45 ps before the mean, and each one on output
 paths through a buffer ahead of it, 15 to 45 ps after. Single port registers
 outside their window move to a nearer leaf. Sign-off holds every port
-register within 5% of the period (58.8 ps) of the mean. ``hclk`` and ``tck``
+register within 5% of the period (58.8 ps) of the mean. From release 1.2 a
+unit whose tree stages are too long to land in its window is fed from the
+first net before it, through buffers of its own, counted from a measured
+stage.
+
+Release 1.2 also pads the suspend data inputs once, at the port. Each data
+bit's port buffer is a delay cell (HB4xp67, about 45 ps at FF), which covers
+the clock spread for both registers that the bit feeds. Hold is repaired
+only on the routed top, from extracted wires, with the kit's delay cells,
+and only at the ends that miss a margin of 20 ps, because after routing the
+units' latencies came out up to 30 ps off the estimate that the tree step
+works from. ``hclk`` and ``tck``
 drive small trees in the east strip. ``hclk`` runs in phase with ``clk`` in
 shift, so a chain of buffers at its port brings its registers to ``clk``'s
 latency. Flat timing of the top with all four slices is checked by a script

@@ -541,6 +541,96 @@ slices included. Overflow is global routing's, DRC the detailed router's count.
      - none stored
      - 0
      -
+   * - V1
+     - affee8a (release 1.1's RTL)
+     - csched
+     - final, delay cells for hold repair, input units from an earlier net
+     - +29.6
+     - 0.0
+     - +13.4
+     - 1,577
+     - 0
+     -
+   * - V2
+     - affee8a (release 1.1's RTL)
+     - csched
+     - final, units' buffers measured, delay cells at the suspend data ports
+     - +24.7
+     - 0.0
+     - +10.8
+     - 1,575
+     - 0
+     -
+   * - V3
+     - affee8a (release 1.1's RTL)
+     - csched
+     - final, hold repaired on the routed design alone
+     - +33.7
+     - 0.0
+     - +5.8
+     - 1,473
+     - 0
+     -
+   * - V4
+     - affee8a (release 1.1's RTL)
+     - csched
+     - global route, launch stages in regions in the channels (failed, GRT-0116)
+     -
+     -
+     -
+     - 6,133
+     -
+     -
+   * - V7
+     - affee8a (release 1.1's RTL)
+     - csched
+     - final, long nets on M6 and M7 in global routing (not kept)
+     - +23.5
+     - 0.0
+     - +5.8
+     - 1,270
+     - 0
+     -
+   * - V8
+     - affee8a (release 1.1's RTL)
+     - csched
+     - final, hold only where it misses 15 ps, setup repaired to 35 ps
+     - +37.4
+     - 0.0
+     - +7.2
+     - 1,473
+     - 0
+     -
+   * - V11
+     - affee8a (release 1.1's RTL)
+     - csched
+     - final, hold margin 20 ps: release 1.2's layout
+     - +37.1
+     - 0.0
+     - +10.3
+     - 1,473
+     - 0
+     -
+   * - V12
+     - affee8a (release 1.1's RTL)
+     - csched
+     - final, first launch stages of slices 2 and 3 in regions (not kept)
+     - +12.4
+     -
+     - +19.4
+     - 1,568
+     - 0
+     -
+   * - V13
+     - affee8a (release 1.1's RTL)
+     - csched
+     - final, scan chains stitched again by clock leaf (not kept)
+     - -2.7
+     -
+     - +10.1
+     - 2,140
+     - 0
+     -
 
 Records
 -------
@@ -567,3 +657,6 @@ Records
 * :doc:`e0-r2-release-1.1`: release 1.1, the ECO that holds the SRAMs idle in
   scan shift: the checks failing on 1.0, the ECO stage on 1.0's layouts, its
   sign-off runs SO15 and SO16, and the release run R2.
+* :doc:`v1-r3-release-1.2`: release 1.2, a new layout of the top: release
+  1.1 measured by class, group and layer, the causes of its hold buffers and
+  their fixes, the trials that missed, and the release run R3.
