@@ -401,6 +401,22 @@ delay cells draw less than the buffers that they replace, and there are
 fewer of them. The scan paths now hold the largest group of hold buffers,
 since the routed repair pads each hop between leaves by its own margin.
 
+``make handoff HANDOFF_RUN=R3`` wrote release 1.2's views of both levels in
+11 minutes, and every one of its own checks passed (GDS, the slice placed
+four times with its 216,953 instances, the SDC check of 8 mode and corner
+pairs at each level, the test-pin maps). Each manifest found that the
+sign-off report of ``csched_slice_eco1`` and ``csched_v12`` judged the same
+final DEF and GDS, with the verdict PASS. ``make release SIGNOFF_JOBS=8``
+then passed the release bars at both levels in 34 minutes:
+
+::
+
+    SIGNOFF PASS csched_slice_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS csched_v12: 31 passed; not applicable: antenna, rebuilt, faults
+
+CI (``.ci/run`` with an empty ``HOME``, in a clean clone at 09eba66) passed
+its nine checks in 18 minutes beside the release bars.
+
 The 32 bump phases on 1.2's layout (``make bump-phases``, sign-off's IR
 check alone at each, eight at a time):
 
