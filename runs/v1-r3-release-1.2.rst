@@ -396,6 +396,15 @@ Before and after, the top of 1.1 (R2) against 1.2 (R3):
      - 106.75 mW
      - 106.61 mW
 
+Room for a later ECO, by the free tracks across the tightest cut of each
+channel in 1.2's first global route (R3, ``make grt-margin``): none across
+the north and south channels, whose tightest cuts are full on M2, M4 and M6
+as in 1.1; 104, 65 and 54 tracks across the channels between slices 0 and
+1, 1 and 2, 2 and 3 (1.1: 67, 11 and 38); 236 in the east strip; and 421 to
+726 tracks of M6 over each slice, where a net that rises out of a channel
+can run. A later ECO's east-west wires must therefore leave the north and
+south channels for M6 over the slices within a cut or two.
+
 The saving of 1.58 mW is almost all the hold buffers' (1.44 mW): the kit's
 delay cells draw less than the buffers that they replace, and there are
 fewer of them. The scan paths now hold the largest group of hold buffers,
