@@ -173,6 +173,14 @@ over the slices at least 421. The README's former "12% of the die above what
 detailed routing can fill" was the router's own warning in its log, not a
 measure of ours, and is gone.
 
+.. image:: img/csched_r2_congestion.png
+   :alt: Congestion map of release 1.1's first global route, layers M2 to M7
+
+The map of that route by ``scripts/congestion_map.py`` (``make
+grt-margin``), drawn from R3's rebuild of 1.0's top, which is byte for byte
+R2's. The north and south channels are full on M2 and M4 along their
+length, while M6 over the middle of the slices stays under 70%.
+
 Causes and fixes
 ----------------
 
@@ -395,6 +403,11 @@ Before and after, the top of 1.1 (R2) against 1.2 (R3):
    * - shift power with four slices
      - 106.75 mW
      - 106.61 mW
+
+.. image:: img/csched_v12_congestion.png
+   :alt: Congestion map of release 1.2's first global route, layers M2 to M7
+
+The same map of 1.2's first global route (R3).
 
 Room for a later ECO, by the free tracks across the tightest cut of each
 channel in 1.2's first global route (R3, ``make grt-margin``): none across
