@@ -222,3 +222,5 @@ include eco.mk
 include margin.mk
 include phases.mk
 include v12.mk
+include grade.mk
+

@@ -16,11 +16,22 @@ if {$mode ni {func shift capture mbist}} {
     error "csched.sdc: unknown mode $mode"
 }
 
-# clk
+# clk. The core period is 1,176 ps (850 MHz). Release 2.0's configurations
+# set CSCHED_PERIOD to 1000 (1.0 GHz); every bound below that follows the
+# core period reads core_period.
+set core_period 1176
+if {[info exists ::CSCHED_PERIOD]} {
+    set core_period $::CSCHED_PERIOD
+} elseif {[info exists ::env(CSCHED_PERIOD)]} {
+    set core_period $::env(CSCHED_PERIOD)
+}
+if {$core_period ni {1176 1000}} {
+    error "csched.sdc: CSCHED_PERIOD is 1176 or 1000, not $core_period"
+}
 if {$mode eq "shift"} {
     set clk_period 10000
 } else {
-    set clk_period 1176
+    set clk_period $core_period
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
@@ -136,7 +147,7 @@ set_input_delay {*}$on_clk 0 [get_ports rst_n]
 set_input_delay {*}$on_tck 0 [get_ports trst_n]
 # rst_n clears the core reset synchronizer at any time, so it is bounded to
 # one core period and has no hold check.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # No hold check on an asynchronous assertion.
 set_false_path -hold -from [get_ports rst_n]
 # trst_n clears the TAP registers at any time (IEEE 1149.1).
@@ -174,7 +185,7 @@ foreach {from to patterns} $crossings {
         error "csched.sdc: no crossing registers match $patterns"
     }
     # Asynchronous crossing into the receiving unit, bounded instead of timed.
-    set_max_delay 1176 -ignore_clock_latency -from [get_clocks $from] -to $receivers
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks $from] -to $receivers
     # The flow keeps the hold check of clk and hclk crossings, timed as in
     # shift where the two clocks are in phase, so that hold repair covers
     # shift. The trees of the two clocks differ by about 430 ps.

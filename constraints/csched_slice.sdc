@@ -16,11 +16,22 @@ if {$mode ni {func shift capture mbist}} {
     error "csched_slice.sdc: unknown mode $mode"
 }
 
-# clk
+# clk. The core period is 1,176 ps (850 MHz). Release 2.0's configurations
+# set CSCHED_PERIOD to 1000 (1.0 GHz); every bound below that follows the
+# core period reads core_period.
+set core_period 1176
+if {[info exists ::CSCHED_PERIOD]} {
+    set core_period $::CSCHED_PERIOD
+} elseif {[info exists ::env(CSCHED_PERIOD)]} {
+    set core_period $::env(CSCHED_PERIOD)
+}
+if {$core_period ni {1176 1000}} {
+    error "csched_slice.sdc: CSCHED_PERIOD is 1176 or 1000, not $core_period"
+}
 if {$mode eq "shift"} {
     set clk_period 10000
 } else {
-    set clk_period 1176
+    set clk_period $core_period
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
