@@ -660,3 +660,5 @@ Records
 * :doc:`v1-r3-release-1.2`: release 1.2, a new layout of the top: release
   1.1 measured by class, group and layer, the causes of its hold buffers and
   their fixes, the trials that missed, and the release run R3.
+* :doc:`g0-grade-1ghz`: release 1.2's layouts timed at 1,000 ps, the failing
+  path groups and what closes each of them.
