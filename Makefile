@@ -223,4 +223,5 @@ include margin.mk
 include phases.mk
 include v12.mk
 include grade.mk
+include v20.mk
 
