@@ -42,6 +42,7 @@ bench-1ghz: $(V20_SRC)/applied
 v20_rtl = $(patsubst rtl/%,$(V20_SRC)/rtl/%,$(1))
 V20_SLICE_SYNTH := $(V20_DIR)/csched_slice/synth
 V20_TOP_SYNTH := $(V20_DIR)/csched/synth
+V20_TOP_ONLY = $(wildcard rtl/*.v)
 
 .PHONY: v20-synth-slice v20-synth-top
 v20-synth-slice v20-synth-top: export CSCHED_PERIOD := 1000
@@ -54,5 +55,5 @@ v20-synth-slice: $(V20_SRC)/applied
 
 v20-synth-top: $(V20_SRC)/applied
 	rm -rf $(V20_TOP_SYNTH)
-	$(call run_synth,csched,$(V20_TOP_SYNTH),$(filter-out $(call v20_rtl,$(SLICE_RTL)),$(call v20_rtl,$(TOP_RTL))),$(PROJECT_DIR)/constraints/csched.sdc,$(TOP_MACRO_LIBS),csched_slice,rst_n hresetn trst_n,)
+	$(call run_synth,csched,$(V20_TOP_SYNTH),$(call v20_rtl,$(V20_TOP_ONLY)),$(PROJECT_DIR)/constraints/csched.sdc,$(TOP_MACRO_LIBS),csched_slice,rst_n hresetn trst_n,)
 	grep -m1 -i "slack" $(V20_TOP_SYNTH)/paths.txt || true
