@@ -903,3 +903,385 @@ four-state simulation
 in which no control output is unknown after reset, time the hierarchy flat,
 and check chain balance, the SLVT share and scan-shift power against
 functional power.
+
+Speed grade of 1.0 GHz (release 2.0)
+------------------------------------
+
+Release 2.0 is the same block at a core clock of 1,000 ps (1.0 GHz) at SS
+0.63 V 100 C with 5% derates, 35 ps of setup and 10 ps of hold uncertainty,
+hold also at FF. Ports, pins and the top's outline stay release 1.2's, so that
+the part drops into the same place. ``hclk`` (2,000 ps), ``tck`` (20 ns), the
+shift clock (10 ns), the modes and the port budgets in picoseconds stay as
+they are. The two levels are signed off as ``csched_slice_1ghz`` and
+``csched_1ghz``. Releases 1.0 to 1.2 are built and signed off as before, from
+files that 2.0 does not change, or from settings whose defaults keep them.
+
+Release 1.2's routed layouts timed at 1,000 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run G0 (``make grade-measure`` on run R3's layouts, the slice alone and the
+top flat with its four slices, every mode at SS and FF, with 1.2's port
+budgets) found setup misses in func, capture and mbist at SS only: the slice
+alone -156.7 ps (781 endpoints), the top flat -140.8 ps (1,914 endpoints).
+Shift, and every mode at FF but the slice's budget of ``hold`` (-77.7 ps),
+pass; hold passes everywhere (slice +6.9 ps, top +11.6 ps). The run record
+groups the failing paths by the units at their ends (71 groups) and gives
+each group's worst path, its logic depth, repeaters, wire and where its ends
+sit. They fall into these classes, and each change below names its groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Worst
+     - Cause
+     - Closed by
+   * - crossbar loop and the push pins
+     - -137.0
+     - one-cycle round trip, port head to the far tap and back to the port
+     - RTL: X1, X2
+   * - port budgets of ``hold``, ``push_taken``
+     - -156.7
+     - 1.2's budgets at 1,176 ps
+     - budgets re-derived (X2), ``push_taken`` gone (X1)
+   * - age limit into the table
+     - -144.4
+     - ``cfg_age_limit`` from the far end of the strip into a 16-level
+       comparison
+     - RTL: X3
+   * - over-age scan, fullest list, full-list probe
+     - -106.7
+     - 19 to 26 levels in one cycle
+     - RTL: X4
+   * - free-record search
+     - -92.2
+     - 14 to 16 levels, the search result straight to the link SRAMs'
+       address
+     - RTL: X5
+   * - launch port
+     - -140.8
+     - ``launch_ready`` into the read enables of twelve register files
+     - RTL: X6
+   * - counters and status
+     - -129.2
+     - port events and a 32-bit wave count in one cycle
+     - RTL: X7
+   * - memory BIST
+     - -65.9
+     - one register drives the write data of twelve register files
+     - RTL: X8
+   * - reset
+     - -94.2
+     - the synchronized reset to ``suspK_ready`` and to the slices' registers
+     - layout, then budgets (X9)
+   * - suspend inputs into the skid buffers
+     - -74.4
+     - 170 um from a port's pins to its skid registers
+     - layout, SLVT where it still misses
+
+Crossbar at 1,000 ps (X1, X2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 1,176 ps the three legs of the crossbar loop (450 ps to the far slice's
+push pins, 341 ps inside it and 350 ps back to the port) fill the cycle. At
+1,000 ps they don't fit, and G0's worst crossbar path misses by 137 ps. The
+loop exists because a port learns from one slice's tap whether its head was
+taken. Release 2.0 removes the loop's return leg and moves the record's data
+a cycle later:
+
+1. Each suspend port holds its own copy of the whole 4x4 round-robin
+   arbitration, the same module as the slices' taps, fed with the same inputs:
+   the four ports' head targets, straight from their registers, and the four
+   slices' ``hold`` bits. The four port copies and the four tap copies thus
+   compute the same grants in every cycle, and a port pops its head on its
+   own copy's grant. ``push_taken`` leaves the slice.
+2. Each port copies its head record (ID and data, 149 bits) into a send
+   register in every cycle, with no clock gate, so that the grant drives
+   only the skid buffer's pop. The send register drives the port's data bus
+   along the strip in the next cycle, and a tap takes it only in the cycle
+   after it granted that port. The head targets keep a bus of their own,
+   from the head registers.
+3. A tap registers its slice's grant, a one-hot port select, and in the next
+   cycle muxes the selected port's send register into the slice's input
+   register. The mux select comes from a register next to the mux, and the
+   data have a whole cycle from the send registers, so neither leg carries
+   the arbiter.
+
+All eight copies reset from the same synchronized reset, in the same cycle,
+and read no register that another copy does not read, so they agree in every
+cycle (finding R1's condition, kept). The taps' select registers take the
+reset too, so that a grant made in the cycle before a reset edge cannot push
+a record after it (H3e). A simulation assertion compares every port's pop
+with the taps' registered selects a cycle later. A record is granted in cycle ``t``,
+sits in its port's send register in ``t + 1`` and in the slice's input
+register from ``t + 2``. The send register is free again after one cycle, so
+a port can be granted in every cycle, and the port keeps four records a
+cycle at the sustained workload.
+
+The loop's legs at 1,000 ps, with 965 ps after the setup uncertainty:
+
+- head target to every arbiter copy: about 450 um at most from port 3's head
+  to slice 0's tap, or port 0's head to port 3's copy, some 300 ps of
+  repeated wire after 60 ps of clock to output, so the push target pins get
+  450 ps as before;
+- the arbiter, inside the slice: 965 - 450 = 515 ps for the requests, the
+  round robin and the select register's setup;
+- the arbiter in the port's copy: 965 - 450 - 150 = 365 ps, since the pop
+  then drives the skid buffer's moves and its clock gates (about 150 ps);
+  1.2's tap spent 341 ps on the arbiter and the OR of the grants, so this
+  leg has the least margin (H3g);
+- data: send register to the far slice's data pins 450 ps, then the 4:1
+  mux with a registered select and the input register's setup, some 150 ps;
+- ``hold``: leaves a register at the slice's pin (about 100 ps), crosses up
+  to 380 um (some 265 ps) and must reach the far tap and the far port's copy
+  by 450 ps. Its output budget becomes 1,000 - 35 - 171 = 794 ps, which
+  keeps the 171 ps inside the slice that it had at 1,176 ps.
+
+Hold protocol
+~~~~~~~~~~~~~
+
+The free count of a bank falls when a push takes its ready slot, in the
+cycle after the record enters the slice's input register. Hold is computed
+from the count in a register and seen by every arbiter copy in the next
+cycle. Take a slice whose count reads ``n`` in cycle ``c``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Where in cycle ``c``
+     - Takes its slot in
+   * - 1
+     - input register
+     - ``c``
+   * - 2
+     - a send register (granted in ``c - 1``)
+     - ``c + 1``
+   * - 3
+     - granted in ``c``
+     - ``c + 2``
+   * - 4
+     - granted in ``c + 1``, while hold is being registered
+     - ``c + 3``
+
+Hold rises in ``c + 1`` if ``n`` is below the reserve, and no grant from
+``c + 2`` on aims at the slice. So at most four records arrive that the
+count did not show. The free search of X5 hands a slot returned by the walker
+back to the ready registers up to two cycles late, which can hide two more
+free slots, never a used one. ``HOLD_RESERVE`` becomes 7: four records, and
+a spare of three that covers the hand-back lag (H3i). The drain rule of
+finding R2 stays as it is: the pressure level (48 free records in either
+bank) lies well above the reserve, and a held slice whose walker is idle
+still starts its fullest list. The storage bound of 30 active IDs is
+unchanged, since the reserve grew by one record of 512.
+
+Suspend to count
+~~~~~~~~~~~~~~~~
+
+The send register adds one cycle: pins into the skid buffer (1), grant and
+send register (2), input register (3), count update (4). That is four of the
+five cycles, all 16 port-slice paths alike. The count starts at the
+record's acceptance, with no record ahead of it at its port, no other port
+granted its slice in that cycle and ``hold`` low. Behind a held slice the
+wait has no bound, as in 1.x (H3r).
+
+Slice units (X3 to X5)
+~~~~~~~~~~~~~~~~~~~~~~
+
+X3. The slice registers its configuration inputs (``cfg_age_limit``,
+``cfg_flush``) at the pins. A flush acts one cycle later. A new age limit is
+read when the scan next reaches each ID, which takes up to a scan round of
+32 cycles, as in 1.x, plus the two cycles of X3 and X4 (H3l).
+
+X4. The over-age scan reads its ID's count, start and over-age flag into a
+register in one cycle and compares in the next. A take or close of that ID
+in either cycle cancels the find and the write of the over-age flag. The
+full-list probe for the scanned ID is registered the same way. The held
+over-age candidate is dropped whenever its ID is taken or closed, however
+long it was held, so an ID's newer list can never leave ahead of its full
+list (H3k). The fullest-list tree registers its eight winners after the
+second level (32, 16, 8) and finishes in the next cycle. An ID taken or
+closed in those two cycles is masked out of the winners, so a list just
+taken does not come back as a one-record wave (H3m). The former takes a list
+only if the count that it reads at the take is not zero.
+
+X5. A bank's free search is taken out of the cycle of the take. Each bank
+keeps two ready slots, each with a valid flag. One search per cycle fills an
+empty ready slot, and the slot it finds leaves the bitmap at the same edge
+that it enters the ready register, so no slot is handed out twice. A push
+takes its slot from a ready register, never from the search. One take per
+cycle in each bank stays possible, and a slot handed back by the walker is
+free again within two cycles. The free count is the bitmap plus the ready
+slots, and falls at the take (H3j).
+
+Launch port, counters and BIST (X6 to X8)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+X6. The launch port's read enables come from registers, and
+``launch_ready`` only moves an output buffer. A read issued in cycle ``c``
+shows its word at the register files' outputs in ``c + 1``, where the port
+clock gates hold it until it moves. That word is a place of the buffer with
+a valid flag of its own, beside two entries, the first of which drives the
+pins. A read is issued while at most two of the three places are full, by
+the registered count. With ready high a beat leaves in every cycle and a
+read is issued in every cycle, so a full wave still takes eight beats. With
+ready low the places fill and the reads stop, and no beat is lost or
+repeated (H3a):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - ``launch_ready``
+     - 1
+     - 1
+     - 1
+     - 0
+     - 0
+     - 1
+   * - places full at the start
+     - 0
+     - 1
+     - 2
+     - 2
+     - 3
+     - 3
+   * - read issued
+     - b0
+     - b1
+     - b2
+     - b3
+     - no
+     - no
+   * - beat at the pins
+     -
+     -
+     - b0
+     - b1 (held)
+     - b1 (held)
+     - b1
+
+A wave's descriptor is read one cycle ahead of its first beat, so up to
+three beats of the previous wave can still be in the buffer. The port keeps
+two descriptor registers, the current and the next wave's, and each place
+carries a bit that names its wave's register. The current register is
+released when the last beat of its wave is accepted (H3b). ``launch_valid``
+stays a flop output with its reset gate, the first beat is still offered
+without waiting for ready, and the lanes' latency from pop to port grows by
+one cycle.
+
+X7. Counters and status take their events from registers: the records
+counter from the ports' accept and drop events, and the wave counter from a
+registered wave event. Each count adds at its full width in a cycle of its
+own, so a read never sees a half-carried value (H3c). The event registers
+take the reset. Each counter trails its port event by at most three cycles,
+inside the bench's allowance of 12.
+
+X8. The BIST controller's write data, address and controls are copied into a
+register at each lane group of the launch queue and at the descriptor table,
+so that one register no longer drives twelve register files. The compare of
+the read data takes the extra cycle into account, and March C- still runs at
+the core clock on all 29 SRAMs. In release 2.0 the ``mbist`` mode is timed at
+1,000 ps like ``func`` (H3p).
+
+A BIST run starts only while the block holds no records. That condition is
+the OR of every valid bit from the skid buffers to the launch output: skid
+buffers, send registers, the taps' selects, the slices' input, link and
+state stages, the launch buses, the output buffer and its read word. It is
+never taken from counters, which trail their events (H3d).
+
+X9. The synchronized reset keeps its one two-flop synchronizer, with no
+copies, so that the arbiter copies always leave reset in the same cycle, and
+both ``suspK_ready`` and ``launch_valid`` keep their combinational reset
+gate, so that no transfer completes in the cycle before the reset reaches
+the registers (H3f). Its tree is laid out for 1,000 ps: a buffered path
+along the north channel to the four ports (about 314 um from the middle of
+the strip to port 3, some 290 ps of the 435 ps inside the suspend budget),
+and the slice's budget of ``rst_n`` becomes 550 ps outside (415 inside).
+Every new register that holds a valid, a select or an enable takes the
+reset: the send registers' consumers (the taps' selects), the slices' input
+valid, the ready slots, the launch buffer's places and the event registers
+(H3e).
+
+Budgets at 1,000 ps
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - core clock
+     - 1,000 ps, less 35 ps setup uncertainty (10 ps hold), 5% derate on
+       cells and nets, 10% on macros, at SS 0.63 V 100 C, hold also at FF
+   * - link loop
+     - 965 - 55 = 910 ps from the clock to the link SRAMs' address pins,
+       which the SRAM's 240 ps and 670 ps of logic and wire share; P1 placed
+       the loop at 621 ps from the clock, and the routed slice of run S4 at
+       669 ps (H3q)
+   * - crossbar
+     - 450 ps to the far slice's push target and data pins, 515 ps inside
+       for the arbiter and the select register, or the mux and the input
+       register; in a port's copy 365 ps for the arbiter after 450 ps of
+       inputs and before 150 ps of skid moves; no return leg
+   * - registers on port paths
+     - within 50 ps (5% of the period) of the mean clock arrival at every
+       corner; the input clock units are fed no more than 20 ps early, since
+       routed latencies came out up to 30 ps off the tree's estimate (H3h)
+   * - ``hold``
+     - output delay 794 ps (171 ps inside)
+   * - ``rst_n`` into the slice
+     - input delay 550 ps (415 ps inside)
+   * - pops and credits
+     - output 700 ps and input 600 ps as before (265 ps and 365 ps inside)
+   * - control and BIST pins of the slice
+     - 450 ps outside as before; the configuration is registered at the pins
+   * - crossings between clocks
+     - ``set_max_delay`` of one core period, 1,000 ps
+   * - suspend to count
+     - 4 cycles of 5
+   * - ports
+     - as 1.2 in picoseconds: suspend 530 ps, launch 470 ps, AHB-Lite
+       1,000 ps against ``hclk``, TAP and scan 40% of their clock's period
+   * - SLVT
+     - at most 32% of cells at each level and in total, only at ends that
+       still miss after RTL and placement
+   * - IR drop
+     - top 2.0%, slice 0.4% at the judged phase at 1.0 GHz workload power;
+       at every bump phase 2.4% (the requirement's 3% at 1.25 times)
+
+Layout of release 2.0
+~~~~~~~~~~~~~~~~~~~~~
+
+The slice is laid out anew at 53% utilization from its own synthesis, at
+1.2's height. Its die grows only by what that synthesis needs, and by no more
+than 5% (to 11,150 um2, 121.5 um wide); each micron of slice width costs the
+west region four. The top is a new layout: its ``[frozen]`` table starts from
+1.2's routed top and keeps ``ports``, ``pins``, ``pin_order`` and
+``outline`` only, while placement, the clock tree and the eight scan chains
+(about 2,000 flops each, within 1%) are made again (H3o). The top keeps
+1.2's fixes: delay cells in place of the suspend data bits' port buffers,
+input clock units fed from an earlier net, and hold repaired only on the
+routed top. The skid buffers' first registers are placed at their ports'
+pins (G27's 170 um). SLVT cells go in by a script, at the ends that miss
+after placement and routing, and the hold that they cost at FF is repaired
+and reported.
+
+The supply is the hardest part of the grade (H3n). Release 1.2's worst bump
+phase drops 2.383% at the westmost launch queue stack, at 850 MHz. The
+register files are charged at every clock edge, so at 1.0 GHz that phase
+would read about 2.8% before any change, against 2.4%, and a narrower west
+region raises it further (run SO5 showed the drop rising as the region
+narrowed). The grid and the west region are therefore designed for 1.0 GHz
+power before the first full layout: the drop is first estimated on 1.2's
+layout at 1.0 GHz activity, then judged for more straps over the launch queue
+stacks and for stacks moved east, each at global route in the same run. If
+three such attempts leave a phase above 2.4%, the item stays open with its
+best figure, and the integration notes give the phases that meet it, as for
+release 1.2.
