@@ -575,3 +575,172 @@ runs are in ``runs/``, release 1.2's record.
      - Hold repair alone may take them. Release 1.0's routed repair already
        placed 2,094 of them.
      - ``signoff`` DRC and LVS (R3)
+
+Speed grade of 1.0 GHz (release 2.0)
+------------------------------------
+
+The crossbar of release 2.0 changes the architecture, so the plan's new
+section was reviewed as the first plan was, by reviewers given only the
+requirements and the plan. Four reviews worked the cases below by hand. The
+crossbar's grant consistency held in every case they worked: one port
+sending back to back to slices 0, 1, 1, 2, 0 against a second port and a
+held slice, and a reset at each phase of a grant. Everything else that they
+found is in the table, with the fix that the plan now carries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 25
+
+   * -
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H3a
+     - The launch output buffer of two entries, with read enables from
+       registers, issues a read only while entries and reads in flight are
+       fewer than two. With ready high a beat leaves in two cycles of three,
+       so a full wave takes 12 cycles and the port carries 2.67 lanes a
+       cycle.
+     - serious
+     - The register files' held read word is a third place with a valid
+       flag. A read is issued while at most two of the three places are
+       full, by the registered count.
+     - ``test=workload`` (4 lanes a cycle, 8 beats a wave),
+       ``test=backpressure``
+   * - H3b
+     - The next wave's descriptor is read a cycle before its first beat,
+       while up to three beats of the previous wave still wait in the
+       buffer under back-pressure. Those beats leave with the next wave's
+       descriptor.
+     - serious
+     - Two descriptor registers, the current and the next wave's, and a bit
+       in each place naming its wave's register.
+     - ``test=descriptors``, ``test=backpressure`` (the scoreboard checks
+       every beat's descriptor)
+   * - H3c
+     - A 32-bit count added in two 16-bit halves with a registered carry
+       reads 0x0001_0000 in the cycle between the low half's wrap and the
+       carry, below the value read before.
+     - serious
+     - Full-width adds, each in a cycle of its own after a registered
+       event.
+     - ``test=workload`` and the reset runs (register read-back); the
+       wrap itself is not reached by the locked bench
+   * - H3d
+     - A BIST start checked one to three cycles after the last accept sees
+       empty skid buffers and zero counts while a record still sits in a
+       send register or a slice's input register. March C- then runs while
+       that record's push writes the link SRAM.
+     - serious
+     - The start condition is the OR of every valid bit from the skid
+       buffers to the launch output, new stages included, never counters.
+     - ``test=mbist`` (a start during traffic must be refused)
+   * - H3e
+     - With ``rst_n`` low across one edge only, the crossbar still grants in
+       the cycle before the reset edge. A tap select that does not take the
+       reset pushes a record accepted before the reset into the slice after
+       it.
+     - serious
+     - Every new register that holds a valid, a select or an enable takes
+       the reset, listed in the plan.
+     - ``test=reset_random``, ``test=reset_core``
+   * - H3f
+     - A reset synchronizer copied for timing can leave reset a cycle apart
+       from the first, so one port's arbiter copy runs a cycle early, and a
+       port can stay open after the second edge. ``launch_valid`` lost its
+       reset gate in one reading of X6.
+     - serious
+     - One synchronizer and a buffered tree; both ``suspK_ready`` and
+       ``launch_valid`` keep their combinational reset gate.
+     - ``test=reset_random``; flat timing of the reset paths after layout
+   * - H3g
+     - The arbiter copy in a port has 965 - 450 - 150 = 365 ps, not the 515
+       ps of a tap, and the send register's clock gate would take its
+       enable setup out of that.
+     - moderate
+     - The send register loads its port's head in every cycle with no gate,
+       so the grant drives only the pop; the plan budgets 365 ps.
+     - top synthesis and flat timing at 1,000 ps
+   * - H3h
+     - At 1,000 ps the port registers must sit within 50 ps of the mean
+       clock arrival, and 1.2's input units were fed up to 45 ps early while
+       routed latencies came out up to 30 ps off.
+     - moderate
+     - 50 ps stated; input units fed no more than 20 ps early.
+     - ``signoff`` clocks (port skew) of ``csched_1ghz``
+   * - H3i
+     - ``HOLD_RESERVE`` = 7 was not derived, and the plan's list of six
+       records counted records that have already taken their slot.
+     - minor
+     - A cycle table from the count to the arbiters: four records unseen,
+       and three spare for the free search's hand-back lag.
+     - ``test=storage_full``, ``test=skew`` (a slice kept near full)
+   * - H3j
+     - A free search in the cycle after the take leaves a push with no slot
+       in that cycle; with two ready slots whose bits leave the bitmap only
+       at the take, the next search finds the same slot again.
+     - serious
+     - Two ready slots a bank, one search a cycle, the found slot's bit
+       cleared as it enters a ready register; the count is bitmap plus
+       ready slots.
+     - ``test=skew``, ``test=storage_full``; assertions in the free unit
+   * - H3k
+     - An over-age find held for rule 2 outlives its two-cycle cancel
+       window: its ID's list closes into the full-list FIFO and restarts,
+       and rule 2 then takes the newer list ahead of the full one.
+     - serious
+     - The held candidate is dropped whenever its ID is taken or closed,
+       however long it was held.
+     - ``test=age_flush`` (order within each ID)
+   * - H3l
+     - A new age limit reaches an ID only when the scan next visits it, up
+       to 34 cycles later, not one cycle.
+     - minor
+     - The plan states the scan round; the bound of the interface
+       specification (AGE_LIMIT + 64 cycles) still holds with two cycles
+       more.
+     - ``test=age_flush``
+   * - H3m
+     - The fullest-list tree, two cycles stale, names a list just taken and
+       restarted with one record, which then leaves as a one-record wave
+       under pressure.
+     - moderate
+     - IDs taken or closed in the tree's two cycles are masked out of its
+       registered winners.
+     - ``test=storage_full`` (wave sizes)
+   * - H3n
+     - Release 1.2's worst bump phase (2.383%) scaled to 1.0 GHz is about
+       2.8% against 2.4%, before the west region gives width to the slices.
+     - serious
+     - The grid and the west region are designed at 1.0 GHz activity before
+       the first layout; straps and moved stacks are judged at global
+       route; the slice grows only by what its synthesis needs.
+     - ``make bump-phases`` on 2.0's layout (not run yet)
+   * - H3o
+     - The top gains about 2,000 flops (send registers, output buffer, BIST
+       copies), so it cannot start from 1.2's placement or chains.
+     - moderate
+     - A new layout of the top; ``[frozen]`` keeps only ports, pins, pin
+       order and outline; chains are stitched again within 1%.
+     - ``make check-scan-top``, ``signoff`` of ``csched_1ghz`` (not run
+       yet)
+   * - H3p
+     - The plan kept every mode as it was, while X8 claims March C- at the
+       core clock.
+     - minor
+     - ``mbist`` is timed at 1,000 ps in release 2.0.
+     - ``signoff`` timing of ``csched_1ghz`` in ``mbist``
+   * - H3q
+     - The link loop's 621 ps, measured from the clock, was set against a
+       670 ps budget for logic and wire alone.
+     - minor
+     - One basis: 910 ps from the clock to the address pins.
+     - slice synthesis and layout at 1,000 ps
+   * - H3r
+     - Behind a held slice or a full skid buffer the suspend latency has no
+       bound, so "four of five cycles" needs its conditions.
+     - minor
+     - The plan counts from acceptance, with no record ahead, no competing
+       grant and ``hold`` low.
+     - ``make check-latency`` on 2.0's RTL (not run yet)
