@@ -519,3 +519,32 @@ boundaries of the launch port:
      - at least 4.0
    * - ``beats_per_full_wave``
      - at most 8
+
+Speed grade of 1.0 GHz (release 2.0)
+------------------------------------
+
+Release 2.0 runs ``clk`` at 1.0 ns (1.0 GHz) in mission, capture and BIST
+modes. Its ports, pins, registers, resets and the other clocks are those of
+the 850 MHz part, and everything above holds, with these figures changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 850 MHz part
+     - Release 2.0
+   * - ``clk`` period
+     - 1.176 ns
+     - 1.0 ns
+   * - a slice stops taking records while a bank has fewer free records than
+     - 6 (at least 500 records taken before it stops)
+     - 7 (at least 498)
+   * - an accepted record is counted in its ID's queue within
+     - five cycles (three used)
+     - five cycles (four used)
+   * - a new AGE_LIMIT applies to each ID within
+     - one scan round of 32 cycles
+     - 34 cycles
+   * - a status counter trails its port event by at most
+     - not stated
+     - three cycles
