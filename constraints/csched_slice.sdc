@@ -89,7 +89,9 @@ set outside [at_mean_arrival clk]
 # The port heads and the hold bits of all slices come straight from
 # registers in the north channel and in the other slices, up to about 450 um
 # away (some 300 ps of repeated wire after 60 ps of clock to output). The tap
-# inside the slice arbitrates and muxes them into the pin register.
+# inside the slice arbitrates and muxes them into the pin register. At
+# 1,000 ps the IDs and data come from the ports' send registers a cycle
+# after the grant, and the tap's select from a register beside its mux.
 set heads [get_ports {push_*} -filter "direction == input"]
 set_input_delay {*}$outside -max 450 $heads
 set_input_delay {*}$outside -min 0 $heads
@@ -97,15 +99,19 @@ set_input_delay {*}$outside -min 0 $heads
 # push_taken tells the port of the slice's own number that its head has gone,
 # which steers that port's skid buffer and its clock gates in the same cycle.
 # The port's far end stands about 175 um away (some 125 ps of wire), ahead of
-# the fanout to its 306 skid flops.
-set_output_delay {*}$outside -max 350 [get_ports push_taken]
-set_output_delay {*}$outside -min 0 [get_ports push_taken]
+# the fanout to its 306 skid flops. At 1,000 ps each port holds its own
+# arbiter copy and the slice has no such pin.
+if {[llength [get_ports -quiet push_taken]]} {
+    set_output_delay {*}$outside -max 350 [get_ports push_taken]
+    set_output_delay {*}$outside -min 0 [get_ports push_taken]
+}
 
 # hold feeds the arbiter copies of all four taps, and the grant steers a
 # record into a slice in the same cycle, so hold leaves from a register at
 # the pin. Outside it crosses up to three slices (about 380 um, some 265 ps)
-# and must reach the far tap by the 450 ps of the push pins.
-set_output_delay {*}$outside -max 970 [get_ports hold]
+# and must reach the far tap by the 450 ps of the push pins. The slice keeps
+# 171 ps inside at either period (970 ps outside at 1,176 ps, 794 at 1,000).
+set_output_delay {*}$outside -max [expr {$core_period - 35 - 171}] [get_ports hold]
 set_output_delay {*}$outside -min 0 [get_ports hold]
 
 # Pops and credits go to the pipeline registers in the next channel west.
@@ -125,8 +131,10 @@ set_output_delay {*}$outside -max 450 $control_outputs
 set_output_delay {*}$outside -min 0 $control_outputs
 
 # The synchronized reset also crosses half the strip, and its tree in the
-# top reaches every register there as well.
-set_input_delay {*}$outside -max 600 [get_ports rst_n]
+# top reaches every register there as well. At 1,000 ps the slice's tree
+# gets 415 ps of the cycle, and the top 550 ps.
+set rst_budget [expr {$core_period == 1000 ? 550 : 600}]
+set_input_delay {*}$outside -max $rst_budget [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan and test control, 40% of the period as at the top
