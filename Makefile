@@ -28,13 +28,15 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 include tools/tools.mk
 
 # RTL files of a module and the modules below it, one module per file.
-# A second word stops the descent at that module.
+# A second word stops the descent at that module. Release 2.0's sources
+# stand in RTL_ROOT.
+RTL_ROOT ?= rtl
 rtl_of = $(shell todo="$(1)"; seen=""; \
 	while [ -n "$$todo" ]; do set -- $$todo; module=$$1; shift; todo="$$*"; \
 	[[ " $$seen " == *" $$module "* ]] && continue; seen="$$seen $$module"; \
 	[ "$$module" = "$(2)" ] && continue; \
-	todo="$$todo $$(grep -ohE '^\s*csched_\w+\s+(#|u_)' rtl/$$module.v | awk '{print $$1}')"; done; \
-	for module in $$seen; do echo rtl/$$module.v; done)
+	todo="$$todo $$(grep -ohE '^\s*csched_\w+\s+(#|u_)' $(RTL_ROOT)/$$module.v | awk '{print $$1}')"; done; \
+	for module in $$seen; do echo $(RTL_ROOT)/$$module.v; done)
 
 # A stamp that changes only when the content of its inputs does, so that a
 # stage is redone for a change of content and never for a date alone. Each
@@ -105,7 +107,7 @@ SLICE_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/
 SLICE_FLOOR := $(addprefix flow/csched_slice/,outline.tcl columns.tcl grid.tcl pins.tcl macros.tcl pdn.tcl)
 
 SLICE_VIEWS := $(BUILD)/csched_slice/views
-TOP_RTL = $(if $(wildcard rtl/csched.v),$(call rtl_of,csched,csched_slice),rtl/csched.v)
+TOP_RTL = $(if $(wildcard $(RTL_ROOT)/csched.v),$(call rtl_of,csched,csched_slice),$(RTL_ROOT)/csched.v)
 TOP_MACRO_LIBS := $(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
 TOP_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 TOP_FLOOR := $(addprefix flow/csched/,outline.tcl strip.tcl pins.tcl macros.tcl regions.tcl pdn.tcl pdn_west.tcl parasitics.tcl fastroute.tcl) $(SLICE_VIEWS)/csched_slice.lef $(SLICE_VIEWS)/csched_slice_slow.lib $(SLICE_VIEWS)/csched_slice_slow_cts.lib

@@ -7,8 +7,15 @@
 V12 ?= $(BUILD)/csched_v12
 V12_WORK := $(V12)/orfs
 V12_RESULTS := $(V12_WORK)/results/asap7/csched/base
-V12_CONFIG := $(FLOW_DIR)/csched_v12/config.mk
+V12_CONFIG ?= $(FLOW_DIR)/csched_v12/config.mk
 V12_SLICE := $(V12)/slice
+
+# Inputs from the level below. Release 2.0's top is built by these stages
+# too, with its own synthesized netlist and its own slice.
+V12_TOP_SYNTH ?= $(ECO_TOP)/synth/synth.v
+V12_SLICE_VIEWS ?= $(ECO_SLICE_VIEWS)
+V12_SLICE_CTS_LIB ?= $(V12_SLICE)/csched_slice_slow_cts.lib
+V12_SLICE_GDS ?= $(ECO_SLICE)/final/final.gds
 
 # The ECO slice's slow view again, with its registers' mean clock latency,
 # and the copy that the tree builder reads. The view must come out as 1.1's.
@@ -23,14 +30,14 @@ $(V12_SLICE)/csched_slice_slow_cts.lib: $(V12_SLICE)/aim.inputs
 	cmp $(V12_SLICE)/csched_slice_slow.lib $(ECO_SLICE_VIEWS)/csched_slice_slow.lib
 	python3 flow/common/aim_lib.py $(V12_SLICE)/csched_slice_slow.lib $(V12_SLICE)/csched_slice_slow.latency $@
 
-V12_SLICE_INPUTS := $(ECO_SLICE_VIEWS)/csched_slice.lef $(ECO_SLICE_VIEWS)/csched_slice_fast.lib $(V12_SLICE)/csched_slice_slow_cts.lib
+V12_SLICE_INPUTS := $(V12_SLICE_VIEWS)/csched_slice.lef $(V12_SLICE_VIEWS)/csched_slice_fast.lib $(V12_SLICE_CTS_LIB)
 V12_FLOOR := $(addprefix flow/csched/,outline.tcl strip.tcl pins.tcl macros.tcl regions.tcl pdn.tcl pdn_west.tcl fastroute.tcl) \
 	flow/csched/parasitics.tcl $(COMMON_FLOOR)
 V12_PLACE := flow/csched/scan_chains.tcl flow/common/dont_use.tcl $(COMMON_PLACE)
 V12_CTS := flow/common/cts_detach.tcl $(addprefix flow/csched_v12/,cts_repair.tcl cts_ports.tcl)
 V12_GRT := flow/csched/grt_repair.tcl
 V12_ROUTE := flow/csched_v12/route_eco.tcl tools/hooks/route_hold.tcl flow/csched/route_stubs.tcl flow/csched/parasitics.tcl
-V12_FINAL := $(FINAL_SCRIPTS) $(ECO_SLICE)/final/final.gds
+V12_FINAL := $(FINAL_SCRIPTS) $(V12_SLICE_GDS)
 
 # One stage: $(1) name, $(2) stage before it, $(3) its own inputs, $(4)
 # the flow's steps, $(5) the database it saves, $(6) a command ahead of the
@@ -47,10 +54,10 @@ endef
 
 # The floorplan starts from 1.1's synthesized top. The flow's tree step
 # reads 3_place.odb, which predates the repair after placement.
-V12_SYNTH_COPY := cp $(ECO_TOP)/synth/synth.v $(V12_RESULTS)/1_2_yosys.v && cp constraints/csched.sdc $(V12_RESULTS)/1_2_yosys.sdc
+V12_SYNTH_COPY := cp $(V12_TOP_SYNTH) $(V12_RESULTS)/1_2_yosys.v && cp constraints/csched.sdc $(V12_RESULTS)/1_2_yosys.sdc
 V12_PLACE_COPY := cp $(V12_RESULTS)/3_6_place_repair_timing.odb $(V12_RESULTS)/3_place.odb
 
-$(eval $(call v12_stage,floorplan,$(ECO_TOP)/synth/synth.v,$(V12_FLOOR) $(V12_SLICE_INPUTS),$(FLOORPLAN_STEPS),2_floorplan,$(V12_SYNTH_COPY)))
+$(eval $(call v12_stage,floorplan,$(V12_TOP_SYNTH),$(V12_FLOOR) $(V12_SLICE_INPUTS),$(FLOORPLAN_STEPS),2_floorplan,$(V12_SYNTH_COPY)))
 $(eval $(call v12_stage,place,$(V12)/floorplan.def $(V12)/floorplan.inputs,$(V12_PLACE),$(PLACE_STEPS),3_6_place_repair_timing,))
 $(eval $(call v12_stage,cts,$(V12)/place.def $(V12)/place.inputs,$(V12_CTS),do-cts,4_cts,$(V12_PLACE_COPY)))
 $(eval $(call v12_stage,grt,$(V12)/cts.def $(V12)/cts.inputs,$(V12_GRT),do-5_1_grt,5_1_grt,))
@@ -67,7 +74,7 @@ $(V12)/final/final.def $(V12)/final/final.gds &: $(V12)/final.inputs
 	cp $(V12_RESULTS)/6_final.sdc $(V12)/final/final.sdc
 	klayout -b -r $(FLOW_DIR)/common/gds_pins.py -rd input=$(V12_RESULTS)/6_final.gds \
 		-rd output=$(V12)/final/final.gds > $(V12)/final/gds_pins.log 2>&1
-	DEF=$(V12)/final/final.def IMAGE=$(V12)/final/final.png LEFS="$(CELL_LEFS) $(TOP_MACRO_LEFS) $(ECO_SLICE_VIEWS)/csched_slice.lef" \
+	DEF=$(V12)/final/final.def IMAGE=$(V12)/final/final.png LEFS="$(CELL_LEFS) $(TOP_MACRO_LEFS) $(V12_SLICE_VIEWS)/csched_slice.lef" \
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(FLOW_DIR)/common/picture.tcl > $(V12)/final/picture.log 2>&1
 
 .PHONY: floorplan-v12 place-v12 cts-v12 grt-v12 route-v12 final-v12
