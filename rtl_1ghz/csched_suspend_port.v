@@ -1,0 +1,172 @@
+// Suspend port: a two-entry skid buffer at the pins.
+// The head's target drives the crossbar straight from its register, and the
+// spare entry takes the record that arrives while the head waits, so ready
+// comes from a flop. The port runs its own copy of the crossbar arbitration
+// and pops its head on that copy's grant. The head record is copied into the
+// send register every cycle, which drives the data bus to the slices in the
+// cycle after the grant. A record whose ID is out of range is accepted and
+// dropped here, and it never reaches a slice.
+module csched_suspend_port #(
+    parameter IDS_PER_SLICE = 32,
+    parameter PORT = 0
+) (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         cfg_enable,
+    input  wire         scan_en,
+
+    // pins
+    input  wire         susp_valid,
+    output wire         susp_ready,
+    input  wire [150:0] susp_data,
+
+    // head target, one-hot slice (all zero when empty)
+    output wire [3:0]   head_target,
+
+    // arbitration inputs, port k in bits [4k+3:4k], slice s in bit s
+    input  wire [15:0]  all_targets,
+    input  wire [3:0]   hold,
+    output wire         pop,
+
+    // record granted in the previous cycle
+    output wire [4:0]   send_id,
+    output wire [143:0] send_data,
+
+    // events and status
+    output wire         accepted,
+    output wire         dropped,
+    output wire         busy
+);
+
+    localparam [5:0] ID_LIMIT = IDS_PER_SLICE;
+
+    reg [3:0]   head_target_q;
+    reg [148:0] head_q;
+    reg [3:0]   spare_target_q;
+    reg [148:0] spare_q;
+    reg         room_q;
+    reg         enable_q;
+
+    // The enable is copied next to the pins, because the register that holds
+    // it sits at the far end of the strip.
+    always @(posedge clk) begin
+        if (!rst_n)
+            enable_q <= 1'b0;
+        else
+            enable_q <= cfg_enable;
+    end
+
+    // Ready is also low while the core is in reset, so that no transfer
+    // completes in the cycle before the reset reaches the registers.
+    assign susp_ready = room_q & rst_n & enable_q;
+
+    // Arbiter copy. The head pops when the slice that it targets is open
+    // to this port, which keeps the head's own target, a local register, off
+    // the arbiter's path.
+    wire [15:0] open;
+
+    csched_xbar_arbiter u_arbiter (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .head_target (all_targets),
+        .hold        (hold),
+        .grant       (),
+        .open        (open)
+    );
+
+    wire [3:0] port_open = {open[12 + PORT], open[8 + PORT], open[4 + PORT], open[PORT]};
+
+    assign pop = |(head_target_q & port_open);
+
+    // range check at the pins
+    wire         accept = susp_valid & susp_ready;
+    wire         in_range = {1'b0, susp_data[150:146]} < ID_LIMIT;
+    wire         store = accept & in_range;
+    wire [3:0]   in_target = 4'b0001 << susp_data[145:144];
+    wire [148:0] in_record = {susp_data[150:146], susp_data[143:0]};
+
+    // Entry moves. Each next value is formed for both outcomes of the pop,
+    // which arrives last, so that the pop only selects between them.
+    wire       head_full = |head_target_q;
+    wire       spare_full = |spare_target_q;
+    wire       refill = spare_full | store;
+    wire [3:0] refill_target = spare_full ? spare_target_q : (store ? in_target : 4'd0);
+    wire [3:0] head_stay = head_full ? head_target_q : refill_target;
+    wire [3:0] spare_stay = head_full ? (store ? in_target : spare_target_q) : 4'd0;
+    wire       room_stay = ~head_full | ~refill;
+    wire       head_load = pop ? refill : (~head_full & refill);
+    wire       spare_load = pop ? 1'b0 : (head_full & store);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            head_target_q <= 4'd0;
+            spare_target_q <= 4'd0;
+            room_q <= 1'b1;
+        end else begin
+            head_target_q <= pop ? refill_target : head_stay;
+            spare_target_q <= pop ? 4'd0 : spare_stay;
+            room_q <= pop | room_stay;
+        end
+    end
+
+    // record registers
+    wire head_clk;
+    wire spare_clk;
+
+    csched_clock_gate u_head_gate (
+        .clk       (clk),
+        .enable    (head_load),
+        .scan_en   (scan_en),
+        .gated_clk (head_clk)
+    );
+
+    csched_clock_gate u_spare_gate (
+        .clk       (clk),
+        .enable    (spare_load),
+        .scan_en   (scan_en),
+        .gated_clk (spare_clk)
+    );
+
+    always @(posedge head_clk) begin
+        head_q <= spare_full ? spare_q : in_record;
+    end
+
+    always @(posedge spare_clk) begin
+        spare_q <= in_record;
+    end
+
+    // The send register loads in every cycle, so that the grant steers only
+    // the skid buffer's moves.
+    reg [148:0] send_q;
+    reg         sent_q;
+
+    always @(posedge clk) begin
+        send_q <= head_q;
+    end
+
+    // events, registered next to the pins
+    reg accepted_q;
+    reg dropped_q;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            sent_q <= 1'b0;
+            accepted_q <= 1'b0;
+            dropped_q <= 1'b0;
+        end else begin
+            sent_q <= pop;
+            accepted_q <= store;
+            dropped_q <= accept & ~in_range;
+        end
+    end
+
+    assign head_target = head_target_q;
+    assign send_id = send_q[148:144];
+    assign send_data = send_q[143:0];
+    assign accepted = accepted_q;
+    assign dropped = dropped_q;
+
+    // A record in the send register is covered until the slice's busy is.
+    assign busy = head_full | sent_q;
+
+endmodule
