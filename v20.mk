@@ -31,29 +31,61 @@ bench-1ghz: $(V20_SRC)/applied
 	rm -rf $(V20_BENCH_DIR)
 	mkdir -p $(V20_BENCH_DIR)
 	{ realpath -e $(V20_SRC)/rtl/*.v $(PROJECT_DIR)/models/*.v $(V20_SRC)/tb/csched_model.sv $(V20_SRC)/tb/csched_tb.sv; \
-	  echo +period_ns=$(V20_PERIOD_NS); for word in $(TEST); do echo $$word; done; } > $(V20_BENCH_DIR)/files.f
+	  for word in $(TEST); do echo $$word; done; } > $(V20_BENCH_DIR)/files.f
+	grep -q '^+period_ns=' $(V20_BENCH_DIR)/files.f || echo +period_ns=$(V20_PERIOD_NS) >> $(V20_BENCH_DIR)/files.f
 	$(call run_sim,csched_tb,$(V20_BENCH_DIR)/files.f,$(V20_BENCH_DIR)); \
 	status=$$?; grep -E '^(FIGURE|PASS|FAIL|ERROR|FATAL)|Error|error' $(V20_BENCH_DIR)/run.log | head -20; \
 	echo "bench-1ghz $(TEST): exit $$status"; [ $$status -eq 0 ]
 
 # Synthesis of release 2.0's RTL at 1,000 ps, for judging RTL changes:
-# make v20-synth-slice, make v20-synth-top. The top's first runs read the
-# slice as a black box, until the slice has views of its own.
-v20_rtl = $(patsubst rtl/%,$(V20_SRC)/rtl/%,$(1))
+# make v20-synth-slice, make v20-synth-top. The top's runs read the slice as
+# a black box. The module lists come from release 2.0's sources.
 V20_SLICE_SYNTH := $(V20_DIR)/csched_slice/synth
 V20_TOP_SYNTH := $(V20_DIR)/csched/synth
-V20_TOP_ONLY = $(wildcard rtl/*.v)
 
-.PHONY: v20-synth-slice v20-synth-top
-v20-synth-slice v20-synth-top: export CSCHED_PERIOD := 1000
-v20-synth-slice v20-synth-top: THREADS := 4
+.PHONY: v20-synth-slice v20-synth-top v20-synth-slice-run v20-synth-top-run
+v20-synth-slice v20-synth-top: $(V20_SRC)/applied
+	$(MAKE) --no-print-directory RTL_ROOT=$(patsubst $(PROJECT_DIR)/%,%,$(V20_SRC))/rtl CSCHED_PERIOD=1000 $@-run
 
-v20-synth-slice: $(V20_SRC)/applied
+v20-synth-slice-run: THREADS := 4
+v20-synth-slice-run:
 	rm -rf $(V20_SLICE_SYNTH)
-	$(call run_synth,csched_slice,$(V20_SLICE_SYNTH),$(call v20_rtl,$(SLICE_RTL)),$(PROJECT_DIR)/constraints/csched_slice.sdc,$(SLICE_MACRO_LIBS),,rst_n,)
+	$(call run_synth,csched_slice,$(V20_SLICE_SYNTH),$(addprefix $(PROJECT_DIR)/,$(SLICE_RTL)),$(PROJECT_DIR)/constraints/csched_slice.sdc,$(SLICE_MACRO_LIBS),,rst_n,)
 	grep -m1 -i "slack" $(V20_SLICE_SYNTH)/paths.txt || true
 
-v20-synth-top: $(V20_SRC)/applied
+v20-synth-top-run: THREADS := 4
+v20-synth-top-run:
 	rm -rf $(V20_TOP_SYNTH)
-	$(call run_synth,csched,$(V20_TOP_SYNTH),$(call v20_rtl,$(V20_TOP_ONLY)),$(PROJECT_DIR)/constraints/csched.sdc,$(TOP_MACRO_LIBS),csched_slice,rst_n hresetn trst_n,)
+	$(call run_synth,csched,$(V20_TOP_SYNTH),$(addprefix $(PROJECT_DIR)/,$(TOP_RTL) $(SLICE_RTL)),$(PROJECT_DIR)/constraints/csched.sdc,$(TOP_MACRO_LIBS),csched_slice,rst_n hresetn trst_n,)
 	grep -m1 -i "slack" $(V20_TOP_SYNTH)/paths.txt || true
+
+# Layout of release 2.0. The slice goes through the levels' flow of
+# release 1.0 at 1,000 ps from its own synthesis; the top through release
+# 1.2's stages with its own synthesis and release 2.0's slices.
+V20_BUILD := $(PROJECT_DIR)/build/flow_1ghz
+V20_TOP := $(V20_BUILD)/csched_top
+V20_FLOW = $(MAKE) --no-print-directory BUILD=$(V20_BUILD) RTL_ROOT=build/v20/src/rtl CSCHED_PERIOD=1000
+V20_TOP_FLOW = $(V20_FLOW) V12=$(V20_TOP) V12_CONFIG=$(FLOW_DIR)/csched_1ghz/config.mk \
+	V12_TOP_SYNTH=$(V20_BUILD)/csched/synth/synth.v V12_SLICE_VIEWS=$(V20_BUILD)/csched_slice/views \
+	V12_SLICE_CTS_LIB=$(V20_BUILD)/csched_slice/views/csched_slice_slow_cts.lib \
+	V12_SLICE_GDS=$(V20_BUILD)/csched_slice/final/final.gds
+
+.PHONY: place-slice-1ghz final-slice-1ghz synth-top-1ghz place-top-1ghz final-1ghz
+place-slice-1ghz: $(V20_SRC)/applied
+	$(V20_FLOW) place-slice
+final-slice-1ghz: $(V20_SRC)/applied
+	$(V20_FLOW) final-slice views-slice $(V20_BUILD)/csched_slice/views/csched_slice_slow_cts.lib
+synth-top-1ghz: final-slice-1ghz
+	$(V20_FLOW) synth-top
+place-top-1ghz: synth-top-1ghz
+	$(V20_TOP_FLOW) place-v12
+final-1ghz: synth-top-1ghz
+	$(V20_TOP_FLOW) final-v12
+
+# Every run of the bench that sign-off makes, on release 2.0's RTL
+.PHONY: bench-1ghz-all
+bench-1ghz-all: $(V20_SRC)/applied
+	python3 -c "import json; [print(p) for p in json.load(open('designs/csched_1ghz.json'))['bench']['plusargs']]" \
+	| while read args; do $(MAKE) --no-print-directory bench-1ghz TEST="$$args" > /dev/null 2>&1; \
+	status=$$?; echo "$$status $$args" | cut -c1-100; echo $$status >> $(V20_DIR)/bench.status; done
+	! grep -qv '^0$$' $(V20_DIR)/bench.status; status=$$?; rm -f $(V20_DIR)/bench.status; exit $$status

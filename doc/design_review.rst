@@ -673,8 +673,8 @@ found is in the table, with the fix that the plan now carries.
      - ``HOLD_RESERVE`` = 7 was not derived, and the plan's list of six
        records counted records that have already taken their slot.
      - minor
-     - A cycle table from the count to the arbiters: four records unseen,
-       and three spare for the free search's hand-back lag.
+     - A cycle table from the count to the arbiters: five records unseen,
+       one spare for the free search's hand-back lag and one in hand.
      - ``test=storage_full``, ``test=skew`` (a slice kept near full)
    * - H3j
      - A free search in the cycle after the take leaves a push with no slot

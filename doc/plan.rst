@@ -1040,8 +1040,8 @@ The loop's legs at 1,000 ps, with 965 ps after the setup uncertainty:
 Hold protocol
 ~~~~~~~~~~~~~
 
-The free count of a bank falls when a push takes its ready slot, in the
-cycle after the record enters the slice's input register. Hold is computed
+The free count of a bank falls when a push takes its ready slot, as the
+record enters the link stage (the slice's input register). Hold is computed
 from the count in a register and seen by every arbiter copy in the next
 cycle. Take a slice whose count reads ``n`` in cycle ``c``:
 
@@ -1050,30 +1050,27 @@ cycle. Take a slice whose count reads ``n`` in cycle ``c``:
 
    * - Record
      - Where in cycle ``c``
-     - Takes its slot in
    * - 1
-     - input register
-     - ``c``
+     - the state stage, one cycle behind the link stage
    * - 2
-     - a send register (granted in ``c - 1``)
-     - ``c + 1``
+     - the input register (the link stage)
    * - 3
-     - granted in ``c``
-     - ``c + 2``
+     - a send register (granted in ``c - 1``)
    * - 4
+     - granted in ``c``
+   * - 5
      - granted in ``c + 1``, while hold is being registered
-     - ``c + 3``
 
 Hold rises in ``c + 1`` if ``n`` is below the reserve, and no grant from
-``c + 2`` on aims at the slice. So at most four records arrive that the
+``c + 2`` on aims at the slice, so at most five records arrive that the
 count did not show. The free search of X5 hands a slot returned by the walker
-back to the ready registers up to two cycles late, which can hide two more
-free slots, never a used one. ``HOLD_RESERVE`` becomes 7: four records, and
-a spare of three that covers the hand-back lag (H3i). The drain rule of
-finding R2 stays as it is: the pressure level (48 free records in either
-bank) lies well above the reserve, and a held slice whose walker is idle
-still starts its fullest list. The storage bound of 30 active IDs is
-unchanged, since the reserve grew by one record of 512.
+back to the ready registers up to two cycles late, which can hide free slots,
+never a used one. ``HOLD_RESERVE`` becomes 7: five records and two spare, one
+for the hand-back lag and one in hand (H3i). The drain rule of finding R2
+stays as it is: the pressure level (48 free records in either bank) lies well
+above the reserve, and a held slice whose walker is idle still starts its
+fullest list. The storage bound of 30 active IDs is unchanged, since the
+reserve grew by one record of 512.
 
 Suspend to count
 ~~~~~~~~~~~~~~~~
