@@ -36,6 +36,7 @@ bench-1ghz: $(V20_SRC)/applied
 	$(call run_sim,csched_tb,$(V20_BENCH_DIR)/files.f,$(V20_BENCH_DIR)); \
 	status=$$?; grep -E '^(FIGURE|PASS|FAIL|ERROR|FATAL)|Error|error' $(V20_BENCH_DIR)/run.log | head -20; \
 	echo "bench-1ghz $(TEST): exit $$status"; [ $$status -eq 0 ]
+	grep -q '^BENCH PASS' $(V20_BENCH_DIR)/run.log
 
 # Synthesis of release 2.0's RTL at 1,000 ps, for judging RTL changes:
 # make v20-synth-slice, make v20-synth-top. The top's runs read the slice as
