@@ -1,11 +1,13 @@
 // Suspend port: a two-entry skid buffer at the pins.
 // The head's target drives the crossbar straight from its register, and the
-// spare entry takes the record that arrives while the head waits, so ready
-// comes from a flop. The port runs its own copy of the crossbar arbitration
-// and pops its head on that copy's grant. The head record is copied into the
-// send register every cycle, which drives the data bus to the slices in the
-// cycle after the grant. A record whose ID is out of range is accepted and
-// dropped here, and it never reaches a slice.
+// second entry takes the record that arrives while the head waits, so ready
+// comes from a flop. The two records stay in place and a read pointer names
+// the head, so that neither entry's clock gate waits for the pop or for
+// susp_valid. The port runs its own copy of the crossbar arbitration and pops
+// its head on that copy's grant. The head record is copied into the send
+// register every cycle, which drives the data bus to the slices in the cycle
+// after the grant. A record whose ID is out of range is accepted and dropped
+// here, and it never reaches a slice.
 module csched_suspend_port #(
     parameter IDS_PER_SLICE = 32,
     parameter PORT = 0
@@ -41,9 +43,11 @@ module csched_suspend_port #(
     localparam [5:0] ID_LIMIT = IDS_PER_SLICE;
 
     reg [3:0]   head_target_q;
-    reg [148:0] head_q;
     reg [3:0]   spare_target_q;
-    reg [148:0] spare_q;
+    reg [148:0] entry0_q;
+    reg [148:0] entry1_q;
+    reg         read_q;
+    reg         write_q;
     reg         room_q;
     reg         enable_q;
 
@@ -94,45 +98,51 @@ module csched_suspend_port #(
     wire [3:0] head_stay = head_full ? head_target_q : refill_target;
     wire [3:0] spare_stay = head_full ? (store ? in_target : spare_target_q) : 4'd0;
     wire       room_stay = ~head_full | ~refill;
-    wire       head_load = pop ? refill : (~head_full & refill);
-    wire       spare_load = pop ? 1'b0 : (head_full & store);
 
     always @(posedge clk) begin
         if (!rst_n) begin
             head_target_q <= 4'd0;
             spare_target_q <= 4'd0;
             room_q <= 1'b1;
+            read_q <= 1'b0;
+            write_q <= 1'b0;
         end else begin
             head_target_q <= pop ? refill_target : head_stay;
             spare_target_q <= pop ? 4'd0 : spare_stay;
             room_q <= pop | room_stay;
+            read_q <= read_q ^ pop;
+            write_q <= write_q ^ store;
         end
     end
 
-    // record registers
-    wire head_clk;
-    wire spare_clk;
+    // Record entries. The entry at the write pointer is free whenever ready
+    // is up, so it takes the pins in every such cycle whether a record
+    // arrives or not; only the targets say which entries hold records.
+    // Gating on the transfer itself would put susp_valid, which arrives
+    // late, on the clock gate's enable.
+    wire entry0_clk;
+    wire entry1_clk;
 
-    csched_clock_gate u_head_gate (
+    csched_clock_gate u_entry0_gate (
         .clk       (clk),
-        .enable    (head_load),
+        .enable    (room_q & enable_q & ~write_q),
         .scan_en   (scan_en),
-        .gated_clk (head_clk)
+        .gated_clk (entry0_clk)
     );
 
-    csched_clock_gate u_spare_gate (
+    csched_clock_gate u_entry1_gate (
         .clk       (clk),
-        .enable    (spare_load),
+        .enable    (room_q & enable_q & write_q),
         .scan_en   (scan_en),
-        .gated_clk (spare_clk)
+        .gated_clk (entry1_clk)
     );
 
-    always @(posedge head_clk) begin
-        head_q <= spare_full ? spare_q : in_record;
+    always @(posedge entry0_clk) begin
+        entry0_q <= in_record;
     end
 
-    always @(posedge spare_clk) begin
-        spare_q <= in_record;
+    always @(posedge entry1_clk) begin
+        entry1_q <= in_record;
     end
 
     // The send register loads in every cycle, so that the grant steers only
@@ -141,7 +151,7 @@ module csched_suspend_port #(
     reg         sent_q;
 
     always @(posedge clk) begin
-        send_q <= head_q;
+        send_q <= read_q ? entry1_q : entry0_q;
     end
 
     // events, registered next to the pins
