@@ -146,12 +146,11 @@ module csched_launch_reader (
     reg  [2:0] beat;
     reg        beat_last;
 
-    // places: read word, then the buffer's skid and head entries
+    // places: the read word, then two entries that take turns at the port
     reg        word_valid;
-    reg        skid_valid;
-    reg        head_valid;
+    reg  [1:0] entry_valid;
 
-    wire places_full = word_valid & skid_valid & head_valid;
+    wire places_full = word_valid & entry_valid[0] & entry_valid[1];
     wire read = wave_valid & ~places_full;
     wire wave_end = ~wave_valid | (read & beat_last);
     wire promote = wave_end & next_valid;
@@ -215,24 +214,32 @@ module csched_launch_reader (
     reg        word_buffer;
     reg        word_slot;
 
-    // buffer moves
+    // Buffer moves. The word moves into the entry named by the fill pointer
+    // once that entry is empty, and the port shows the entry named by the
+    // show pointer. Neither entry's clock gate sees launch_ready, which
+    // arrives late; launch_ready only frees the shown entry.
+    reg fill_pointer;
+    reg show_pointer;
+
+    wire head_valid = show_pointer ? entry_valid[1] : entry_valid[0];
     wire fire = head_valid & launch_ready & rst_n;
-    wire head_open = ~head_valid | fire;
-    wire head_from_skid = head_open & skid_valid;
-    wire head_from_word = head_open & ~skid_valid & word_valid;
-    wire head_load = head_from_skid | head_from_word;
-    wire skid_load = word_valid & (skid_valid ? head_open : ~head_open);
-    wire word_move = head_from_word | skid_load;
+    wire fill_open = fill_pointer ? ~entry_valid[1] : ~entry_valid[0];
+    wire word_move = word_valid & fill_open;
+    wire [1:0] entry_fill = {2{word_move}} & {fill_pointer, ~fill_pointer};
+    wire [1:0] entry_load = {2{word_valid}} & {fill_pointer & ~entry_valid[1], ~fill_pointer & ~entry_valid[0]};
+    wire [1:0] entry_fire = {2{fire}} & {show_pointer, ~show_pointer};
 
     always @(posedge clk) begin
         if (!rst_n) begin
             word_valid <= 1'b0;
-            skid_valid <= 1'b0;
-            head_valid <= 1'b0;
+            entry_valid <= 2'b00;
+            fill_pointer <= 1'b0;
+            show_pointer <= 1'b0;
         end else begin
             word_valid <= read | (word_valid & ~word_move);
-            skid_valid <= skid_load | (skid_valid & ~head_open);
-            head_valid <= head_load | (head_valid & ~fire);
+            entry_valid <= entry_fill | (entry_valid & ~entry_fire);
+            fill_pointer <= fill_pointer ^ word_move;
+            show_pointer <= show_pointer ^ fire;
         end
     end
 
@@ -247,83 +254,69 @@ module csched_launch_reader (
         end
     end
 
-    // skid entry
-    reg        skid_first;
-    reg        skid_last;
-    reg  [6:0] skid_id;
-    reg  [3:0] skid_lane_valid;
-    reg        skid_buffer;
-    reg        skid_slot;
+    // entries
+    reg  [1:0] entry_first;
+    reg  [1:0] entry_last;
+    reg  [6:0] entry_id [0:1];
+    reg  [3:0] entry_lane_valid [0:1];
+    reg  [1:0] entry_buffer;
+    reg  [1:0] entry_slot;
 
-    always @(posedge clk) begin
-        if (skid_load) begin
-            skid_first <= word_first;
-            skid_last <= word_last;
-            skid_id <= word_id;
-            skid_lane_valid <= word_lane_valid;
-            skid_buffer <= word_buffer;
-            skid_slot <= word_slot;
+    genvar index;
+    generate
+        for (index = 0; index < 2; index = index + 1) begin : g_entry
+            always @(posedge clk) begin
+                if (entry_load[index]) begin
+                    entry_first[index] <= word_first;
+                    entry_last[index] <= word_last;
+                    entry_id[index] <= word_id;
+                    entry_lane_valid[index] <= word_lane_valid;
+                    entry_buffer[index] <= word_buffer;
+                    entry_slot[index] <= word_slot;
+                end
+            end
         end
-    end
+    endgenerate
 
-    // head entry, at the port
-    reg        head_first;
-    reg        head_last;
-    reg  [6:0] head_id;
-    reg  [3:0] head_lane_valid;
-    reg        head_buffer;
-    reg        head_slot;
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            head_first <= 1'b0;
-            head_last <= 1'b0;
-            head_id <= 7'd0;
-            head_lane_valid <= 4'd0;
-            head_buffer <= 1'b0;
-            head_slot <= 1'b0;
-        end else if (head_load) begin
-            head_first <= skid_valid ? skid_first : word_first;
-            head_last <= skid_valid ? skid_last : word_last;
-            head_id <= skid_valid ? skid_id : word_id;
-            head_lane_valid <= skid_valid ? skid_lane_valid : word_lane_valid;
-            head_buffer <= skid_valid ? skid_buffer : word_buffer;
-            head_slot <= skid_valid ? skid_slot : word_slot;
-        end
-    end
+    wire       head_first = entry_first[show_pointer];
+    wire       head_last = entry_last[show_pointer];
+    wire [6:0] head_id = entry_id[show_pointer];
+    wire [3:0] head_lane_valid = entry_lane_valid[show_pointer];
+    wire       head_buffer = entry_buffer[show_pointer];
+    wire       head_slot = entry_slot[show_pointer];
 
     // lanes, one clock gate per lane and entry to keep each gated tree small
     genvar lane;
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
-            wire        skid_clk;
-            wire        head_clk;
-            reg [143:0] skid_q;
-            reg [143:0] lane_q;
+            wire        entry0_clk;
+            wire        entry1_clk;
+            reg [143:0] entry0_q;
+            reg [143:0] entry1_q;
 
-            csched_clock_gate u_skid_gate (
+            csched_clock_gate u_entry0_gate (
                 .clk       (clk),
-                .enable    (skid_load),
+                .enable    (entry_load[0]),
                 .scan_en   (scan_en),
-                .gated_clk (skid_clk)
+                .gated_clk (entry0_clk)
             );
 
-            always @(posedge skid_clk) begin
-                skid_q <= queue_rdata[144 * lane +: 144];
-            end
-
-            csched_clock_gate u_gate (
+            csched_clock_gate u_entry1_gate (
                 .clk       (clk),
-                .enable    (head_load),
+                .enable    (entry_load[1]),
                 .scan_en   (scan_en),
-                .gated_clk (head_clk)
+                .gated_clk (entry1_clk)
             );
 
-            always @(posedge head_clk) begin
-                lane_q <= skid_valid ? skid_q : queue_rdata[144 * lane +: 144];
+            always @(posedge entry0_clk) begin
+                entry0_q <= queue_rdata[144 * lane +: 144];
             end
 
-            assign launch_lanes[144 * lane +: 144] = lane_q;
+            always @(posedge entry1_clk) begin
+                entry1_q <= queue_rdata[144 * lane +: 144];
+            end
+
+            assign launch_lanes[144 * lane +: 144] = show_pointer ? entry1_q : entry0_q;
         end
     endgenerate
 
@@ -452,6 +445,6 @@ module csched_launch_reader (
     assign launch_lane_valid = head_lane_valid;
 
     assign wave_sent = wave_sent_q;
-    assign busy = head_valid | skid_valid | word_valid | wave_valid | next_valid;
+    assign busy = entry_valid[0] | entry_valid[1] | word_valid | wave_valid | next_valid;
 
 endmodule
