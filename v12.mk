@@ -16,6 +16,7 @@ V12_TOP_SYNTH ?= $(ECO_TOP)/synth/synth.v
 V12_SLICE_VIEWS ?= $(ECO_SLICE_VIEWS)
 V12_SLICE_CTS_LIB ?= $(V12_SLICE)/csched_slice_slow_cts.lib
 V12_SLICE_GDS ?= $(ECO_SLICE)/final/final.gds
+V12_EXTRA ?=
 
 # The ECO slice's slow view again, with its registers' mean clock latency,
 # and the copy that the tree builder reads. The view must come out as 1.1's.
@@ -43,7 +44,7 @@ V12_FINAL := $(FINAL_SCRIPTS) $(V12_SLICE_GDS)
 # the flow's steps, $(5) the database it saves, $(6) a command ahead of the
 # flow's steps
 define v12_stage
-$$(eval $$(call content_stamp,$(V12)/$(1).inputs,$(2) constraints/csched.sdc $(V12_CONFIG) $(3) tools/tools.mk,$(4)))
+$$(eval $$(call content_stamp,$(V12)/$(1).inputs,$(2) constraints/csched.sdc $(V12_CONFIG) $(V12_EXTRA) $(3) tools/tools.mk,$(4)))
 
 $(V12)/$(1).def: $(V12)/$(1).inputs
 	mkdir -p $(V12_RESULTS)
@@ -63,7 +64,7 @@ $(eval $(call v12_stage,cts,$(V12)/place.def $(V12)/place.inputs,$(V12_CTS),do-c
 $(eval $(call v12_stage,grt,$(V12)/cts.def $(V12)/cts.inputs,$(V12_GRT),do-5_1_grt,5_1_grt,))
 $(eval $(call v12_stage,route,$(V12)/grt.def $(V12)/grt.inputs,$(V12_ROUTE),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route,))
 
-$(eval $(call content_stamp,$(V12)/final.inputs,$(V12)/route.def $(V12)/route.inputs constraints/csched.sdc $(V12_CONFIG) $(V12_FINAL) tools/tools.mk,do-finish do-gds))
+$(eval $(call content_stamp,$(V12)/final.inputs,$(V12)/route.def $(V12)/route.inputs constraints/csched.sdc $(V12_CONFIG) $(V12_EXTRA) $(V12_FINAL) tools/tools.mk,do-finish do-gds))
 
 $(V12)/final/final.def $(V12)/final/final.gds &: $(V12)/final.inputs
 	mkdir -p $(V12)/final

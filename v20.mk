@@ -69,7 +69,7 @@ V20_FLOW = $(MAKE) --no-print-directory BUILD=$(V20_BUILD) RTL_ROOT=build/v20/sr
 V20_TOP_FLOW = $(V20_FLOW) V12=$(V20_TOP) V12_CONFIG=$(FLOW_DIR)/csched_1ghz/config.mk \
 	V12_TOP_SYNTH=$(V20_BUILD)/csched/synth/synth.v V12_SLICE_VIEWS=$(V20_BUILD)/csched_slice/views \
 	V12_SLICE_CTS_LIB=$(V20_BUILD)/csched_slice/views/csched_slice_slow_cts.lib \
-	V12_SLICE_GDS=$(V20_BUILD)/csched_slice/final/final.gds
+	V12_SLICE_GDS=$(V20_BUILD)/csched_slice/final/final.gds V12_EXTRA="$(wildcard flow/csched_1ghz/*)"
 
 .PHONY: place-slice-1ghz final-slice-1ghz synth-top-1ghz place-top-1ghz final-1ghz
 place-slice-1ghz: $(V20_SRC)/applied

@@ -92,8 +92,14 @@ detailed_placement
 # and output registers 30 ps after it, within windows that stay 15 ps
 # inside sign-off's because routing moves the arrivals a little.
 estimate_parasitics -placement
+# At 1,000 ps the windows are narrower and nearer the mean (PORT_WINDOWS,
+# PORT_AIMS), because sign-off's limit is then 50 ps and setup binds.
 set windows {input {-45.0 -15.0} output {15.0 45.0} both {-30.0 30.0}}
 set aims {input -30.0 output 30.0}
+if {[info exists ::env(PORT_WINDOWS)]} {
+    set windows $::env(PORT_WINDOWS)
+    set aims $::env(PORT_AIMS)
+}
 
 proc clock_pin {cell} {
     foreach pin [get_pins -of_objects $cell] {
@@ -478,6 +484,7 @@ foreach side {input output both} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set delay_cell [get_lib_cells */HB4xp67_ASAP7_75t_R]
+set delay_spare [expr {[info exists ::env(SUSPEND_DELAY_SPARE)] ? $::env(SUSPEND_DELAY_SPARE) : 200.0}]
 set swapped 0
 set kept 0
 foreach port [get_ports -quiet susp*_data*] {
@@ -490,7 +497,7 @@ foreach port [get_ports -quiet susp*_data*] {
         error "cts_ports.tcl: [get_full_name $port] drives [get_property $buffer ref_name], not a buffer"
     }
     set output [get_pins -of_objects $buffer -filter "direction == output"]
-    if {[get_property $output slack_max] < 200.0 || [get_property $output slack_min] > 40.0} {
+    if {[get_property $output slack_max] < $delay_spare || [get_property $output slack_min] > 40.0} {
         incr kept
         continue
     }
