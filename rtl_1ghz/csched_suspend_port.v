@@ -4,9 +4,8 @@
 // comes from a flop. The two records stay in place and a read pointer names
 // the head, so that neither entry's clock gate waits for the pop or for
 // susp_valid. The port runs its own copy of the crossbar arbitration and pops
-// its head on that copy's grant. The head record is copied into the send
-// register every cycle, which drives the data bus to the slices in the cycle
-// after the grant. A record whose ID is out of range is accepted and dropped
+// its head on that copy's grant. In the cycle after the grant the popped
+// entry drives the data bus to the slices. A record whose ID is out of range is accepted and dropped
 // here, and it never reaches a slice.
 module csched_suspend_port #(
     parameter IDS_PER_SLICE = 32,
@@ -145,13 +144,16 @@ module csched_suspend_port #(
         entry1_q <= in_record;
     end
 
-    // The send register loads in every cycle, so that the grant steers only
-    // the skid buffer's moves.
-    reg [148:0] send_q;
+    // A popped record stays in its entry for the cycle after the pop, since
+    // that entry is written again at the earliest on the next edge, so the
+    // entry itself drives the data bus then. A register of its own there was
+    // drawn to the middle of the strip, away from the entries.
     reg         sent_q;
+    reg         sent_entry_q;
+    wire [148:0] sent_record = sent_entry_q ? entry1_q : entry0_q;
 
     always @(posedge clk) begin
-        send_q <= read_q ? entry1_q : entry0_q;
+        sent_entry_q <= read_q;
     end
 
     // events, registered next to the pins
@@ -171,8 +173,8 @@ module csched_suspend_port #(
     end
 
     assign head_target = head_target_q;
-    assign send_id = send_q[148:144];
-    assign send_data = send_q[143:0];
+    assign send_id = sent_record[148:144];
+    assign send_data = sent_record[143:0];
     assign accepted = accepted_q;
     assign dropped = dropped_q;
 
