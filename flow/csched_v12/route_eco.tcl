@@ -91,6 +91,9 @@ puts "route_eco: $index port buffers"
 # 20 ps for a floor of 10. The setup repair then runs again for what the
 # hold cells took.
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -verbose
+if {[info exists ::env(SLVT_SWAP_TCL)]} {
+    source $::env(SLVT_SWAP_TCL)
+}
 unset_dont_use $::env(HOLD_CELLS)
 source $::env(ROUTE_HOLD_TCL)
 set_dont_use $::env(HOLD_CELLS)
