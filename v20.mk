@@ -64,8 +64,13 @@ v20-synth-top-run:
 # release 1.0 at 1,000 ps from its own synthesis; the top through release
 # 1.2's stages with its own synthesis and release 2.0's slices.
 V20_BUILD := $(PROJECT_DIR)/build/flow_1ghz
-V20_TOP := $(V20_BUILD)/csched_top
-V20_FLOW = $(MAKE) --no-print-directory BUILD=$(V20_BUILD) RTL_ROOT=build/v20/src/rtl CSCHED_PERIOD=1000
+V20_TOP := $(V20_BUILD)/csched_1ghz
+# SLVT cells are read at every step but taken only by the swap on the routed
+# top (flow/csched_1ghz/slvt_swap.tcl), never by synthesis or repair.
+V20_VTS := RVT LVT SLVT
+V20_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+V20_FLOW = $(MAKE) --no-print-directory BUILD=$(V20_BUILD) RTL_ROOT=build/v20/src/rtl CSCHED_PERIOD=1000 \
+	VTS="$(V20_VTS)" DONT_USE="$(V20_DONT_USE)"
 V20_TOP_FLOW = $(V20_FLOW) V12=$(V20_TOP) V12_CONFIG=$(FLOW_DIR)/csched_1ghz/config.mk \
 	V12_TOP_SYNTH=$(V20_BUILD)/csched/synth/synth.v V12_SLICE_VIEWS=$(V20_BUILD)/csched_slice/views \
 	V12_SLICE_CTS_LIB=$(V20_BUILD)/csched_slice/views/csched_slice_slow_cts.lib \
@@ -90,3 +95,9 @@ bench-1ghz-all: $(V20_SRC)/applied
 	| while read args; do $(MAKE) --no-print-directory bench-1ghz TEST="$$args" > /dev/null 2>&1; \
 	status=$$?; echo "$$status $$args" | cut -c1-100; echo $$status >> $(V20_DIR)/bench.status; done
 	! grep -qv '^0$$' $(V20_DIR)/bench.status; status=$$?; rm -f $(V20_DIR)/bench.status; exit $$status
+
+# Release 2.0's routed layouts in the sessions of make grade-measure
+.PHONY: grade-1ghz
+grade-1ghz:
+	$(MAKE) --no-print-directory grade-measure VTS="$(V20_VTS)" GRADE_TOP=$(V20_TOP)/final \
+		GRADE_SLICE=$(V20_BUILD)/csched_slice/final GRADE_DIR=$(PROJECT_DIR)/build/grade/1ghz

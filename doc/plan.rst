@@ -995,16 +995,20 @@ a cycle later:
    slices' ``hold`` bits. The four port copies and the four tap copies thus
    compute the same grants in every cycle, and a port pops its head on its
    own copy's grant. ``push_taken`` leaves the slice.
-2. Each port copies its head record (ID and data, 149 bits) into a send
-   register in every cycle, with no clock gate, so that the grant drives
-   only the skid buffer's pop. The send register drives the port's data bus
-   along the strip in the next cycle, and a tap takes it only in the cycle
-   after it granted that port. The head targets keep a bus of their own,
-   from the head registers.
+2. A port's two records stay in their entries, and a read pointer names
+   the head. The popped entry is not written again before the edge after
+   the next, so in the cycle after the grant it drives the port's data bus
+   (ID and data, 149 bits) along the strip, and a tap takes it only in the
+   cycle after it granted that port. The grant drives only the read pointer
+   and the skid buffer's state, never a clock gate, and each entry's clock
+   gate is enabled by registered state alone. The head targets keep a bus of
+   their own, from the head registers. (The first layout had a send register
+   here, which the placer drew to the middle of the strip, away from the
+   entries; run W6's global route overflowed, see the run record.)
 3. A tap registers its slice's grant, a one-hot port select, and in the next
-   cycle muxes the selected port's send register into the slice's input
+   cycle muxes the selected port's data bus into the slice's input
    register. The mux select comes from a register next to the mux, and the
-   data have a whole cycle from the send registers, so neither leg carries
+   data have a whole cycle from the ports' entries, so neither leg carries
    the arbiter.
 
 All eight copies reset from the same synchronized reset, in the same cycle,
@@ -1013,10 +1017,9 @@ cycle (finding R1's condition, kept). The taps' select registers take the
 reset too, so that a grant made in the cycle before a reset edge cannot push
 a record after it (H3e). A simulation assertion compares every port's pop
 with the taps' registered selects a cycle later. A record is granted in cycle ``t``,
-sits in its port's send register in ``t + 1`` and in the slice's input
-register from ``t + 2``. The send register is free again after one cycle, so
-a port can be granted in every cycle, and the port keeps four records a
-cycle at the sustained workload.
+drives its port's data bus from its entry in ``t + 1`` and sits in the
+slice's input register from ``t + 2``. A port can be granted in every cycle,
+and the port keeps four records a cycle at the sustained workload.
 
 The loop's legs at 1,000 ps, with 965 ps after the setup uncertainty:
 
@@ -1030,8 +1033,9 @@ The loop's legs at 1,000 ps, with 965 ps after the setup uncertainty:
   then drives the skid buffer's moves and its clock gates (about 150 ps);
   1.2's tap spent 341 ps on the arbiter and the OR of the grants, so this
   leg has the least margin (H3g);
-- data: send register to the far slice's data pins 450 ps, then the 4:1
-  mux with a registered select and the input register's setup, some 150 ps;
+- data: the popped entry, through the port's 2:1 mux, to the far slice's
+  data pins 450 ps, then the 4:1 mux with a registered select and the input
+  register's setup, some 150 ps;
 - ``hold``: leaves a register at the slice's pin (about 100 ps), crosses up
   to 380 um (some 265 ps) and must reach the far tap and the far port's copy
   by 450 ps. Its output budget becomes 1,000 - 35 - 171 = 794 ps, which
@@ -1055,7 +1059,7 @@ cycle. Take a slice whose count reads ``n`` in cycle ``c``:
    * - 2
      - the input register (the link stage)
    * - 3
-     - a send register (granted in ``c - 1``)
+     - on a port's data bus (granted in ``c - 1``)
    * - 4
      - granted in ``c``
    * - 5
@@ -1075,8 +1079,8 @@ reserve grew by one record of 512.
 Suspend to count
 ~~~~~~~~~~~~~~~~
 
-The send register adds one cycle: pins into the skid buffer (1), grant and
-send register (2), input register (3), count update (4). That is four of the
+The bus cycle after the grant adds one cycle: pins into the skid buffer (1),
+grant (2), data bus into the input register (3), count update (4). That is four of the
 five cycles, all 16 port-slice paths alike. The count starts at the
 record's acceptance, with no record ahead of it at its port, no other port
 granted its slice in that cycle and ``hold`` low. Behind a held slice the
@@ -1189,7 +1193,7 @@ the core clock on all 29 SRAMs. In release 2.0 the ``mbist`` mode is timed at
 
 A BIST run starts only while the block holds no records. That condition is
 the OR of every valid bit from the skid buffers to the launch output: skid
-buffers, send registers, the taps' selects, the slices' input, link and
+buffers, the popped records on the data buses, the taps' selects, the slices' input, link and
 state stages, the launch buses, the output buffer and its read word. It is
 never taken from counters, which trail their events (H3d).
 
@@ -1202,7 +1206,7 @@ along the north channel to the four ports (about 314 um from the middle of
 the strip to port 3, some 290 ps of the 435 ps inside the suspend budget),
 and the slice's budget of ``rst_n`` becomes 550 ps outside (415 inside).
 Every new register that holds a valid, a select or an enable takes the
-reset: the send registers' consumers (the taps' selects), the slices' input
+reset: the taps' selects, which consume the data buses, the slices' input
 valid, the ready slots, the launch buffer's places and the event registers
 (H3e).
 

@@ -16,3 +16,19 @@ export PORT_AIMS = input -10.0 output 10.0
 
 # Delay cells only at suspend data bits with 250 ps of setup to spare
 export SUSPEND_DELAY_SPARE = 250.0
+
+# SLVT cells for the swap at the ends that still miss setup on the routed
+# top (the make call bars them everywhere else)
+SLVT_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+SLVT_SLOW_LIBS = $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_SLVT_SS_nldm_*.lib.gz)) \
+                 $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
+SLVT_FAST_LIBS = $(subst _SS_,_FF_,$(SLVT_SLOW_LIBS))
+export ADDITIONAL_LEFS += $(SLVT_LEF)
+export ADDITIONAL_LIBS += $(SLVT_SLOW_LIBS)
+export SLOW_LIB_FILES += $(SLVT_SLOW_LIBS)
+export FAST_LIB_FILES += $(SLVT_FAST_LIBS)
+export ADDITIONAL_GDS += $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+export SLVT_SWAP_TCL = $(FLOW_DIR)/csched_1ghz/slvt_swap.tcl
+export SLVT_SETUP_MARGIN = $(ROUTE_SETUP_MARGIN)
+export FILL_CELLS = $(foreach vt,R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
+                    DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
