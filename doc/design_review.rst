@@ -623,8 +623,10 @@ found is in the table, with the fix that the plan now carries.
        reads 0x0001_0000 in the cycle between the low half's wrap and the
        carry, below the value read before.
      - serious
-     - Full-width adds, each in a cycle of its own after a registered
-       event.
+     - Each count is one register, written whole in every cycle from a
+       registered event; its upper bits take a sum prepared a cycle
+       earlier, which is always current because the low six bits carry at
+       most once in 16 cycles at four events a cycle.
      - ``test=workload`` and the reset runs (register read-back); the
        wrap itself is not reached by the locked bench
    * - H3d
@@ -659,8 +661,9 @@ found is in the table, with the fix that the plan now carries.
        ps of a tap, and the send register's clock gate would take its
        enable setup out of that.
      - moderate
-     - The send register loads its port's head in every cycle with no gate,
-       so the grant drives only the pop; the plan budgets 365 ps.
+     - No clock gate waits for the grant: the popped entry drives the data
+       bus in the next cycle, the entries' gates are enabled by registered
+       state alone, and the plan budgets 365 ps for the port's arbiter.
      - top synthesis and flat timing at 1,000 ps
    * - H3h
      - At 1,000 ps the port registers must sit within 50 ps of the mean
@@ -744,3 +747,55 @@ found is in the table, with the fix that the plan now carries.
      - The plan counts from acceptance, with no record ahead, no competing
        grant and ``hold`` low.
      - ``make check-latency`` on 2.0's RTL (not run yet)
+
+RTL changes of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+RTL freeze stands for release 2.0. Each change answers path groups of run G0
+(release 1.2's layouts at 1,000 ps, in the run record), a finding above, or a
+miss of a later 2.0 layout, and each passes the twelve runs of the locked
+bench at 0.997 ns (``make bench-1ghz-all``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Change
+     - Answers
+     - Files
+   * - An arbiter copy at each port; the taps' selects registered, the data
+       taken a cycle after the grant; no ``push_taken``; ``HOLD_RESERVE`` 7;
+       configuration registered at the slice pins; port events registered
+     - G4, G5, G9, G15, G16, G28, G31, G35, G45, G49, G57, G59, G65, G71;
+       G2, G6, G7, G10, G22, G26; H3d, H3e, H3g, H3i
+     - ``csched.v``, ``csched_slice.v``, ``csched_suspend_port.v``,
+       ``csched_xbar_tap.v``, ``csched_xbar_arbiter.v``
+   * - Over-age scan, fullest-list tree and full-list head pipelined; the
+       former's choice a cycle ahead; two ready slots a bank
+     - G11, G12, G17, G18, G20, G21, G23, G24, G32, G33, G42, G43, G44, G50,
+       G53, G54, G61, G62, G67, G69; H3j, H3k, H3m
+     - ``csched_slice_table.v``, ``csched_slice_free.v``,
+       ``csched_slice_list_fifo.v``, ``csched_slice_former.v``
+   * - The register files' read word as a place of the launch buffer;
+       descriptor slots tagged per place; whole counters from registered
+       events; BIST address and data copied at each memory
+     - G3, G13, G14, G30, G34, G36, G37, G46, G48; H3a, H3b, H3c
+     - ``csched_launch_reader.v``, ``csched_regs.v``, ``csched_march.v``,
+       ``csched_mbist_ctrl.v``, ``csched_sram_lq.v``, ``csched_sram_desc.v``
+   * - The suspend port's records stay in place behind a read pointer, with
+       clock gates enabled by registered state alone
+     - run W2's flat timing: ``susp2_valid`` to the head and spare gates'
+       enables -183.6 and -162.2 ps, slice 3's ``hold`` to port 1's spare
+       gate -82.2 ps
+     - ``csched_suspend_port.v``
+   * - The launch port's two output entries take turns behind pointers,
+       with clock gates enabled by registered state alone
+     - run W2's flat timing: ``launch_ready`` to the skid entries' gates
+       -63.7 ps
+     - ``csched_launch_reader.v``
+   * - The popped entry drives the port's data bus, in place of a send
+       register
+     - run W6's first global route: 5,489 gcell edges over capacity at the
+       strip's middle, where the send registers were drawn
+     - ``csched_suspend_port.v``
+
