@@ -294,7 +294,8 @@ module csched_slice_table #(
     // Eight groups of four IDs pick their fullest, lowest ID on a tie, and the
     // winners are registered.
     reg  [39:0] winner_count;
-    reg  [39:0] winner_id;
+    reg  [15:0] winner_member;
+    wire [39:0] winner_id;
     reg         taken_valid_q;
     reg  [4:0]  taken_id_q;
     reg         closed_valid_q;
@@ -350,9 +351,13 @@ module csched_slice_table #(
                     winner_count[5 * group +: 5] <= best_count;
             end
 
+            // Only the member is registered, since a group's own number is a
+            // constant that would tie a register's input.
             always @(posedge clk) begin
-                winner_id[5 * group +: 5] <= best_id;
+                winner_member[2 * group +: 2] <= best_id[1:0];
             end
+
+            assign winner_id[5 * group +: 5] = {GROUP, winner_member[2 * group +: 2]};
         end
     endgenerate
 
