@@ -5,8 +5,8 @@
 // the head, so that neither entry's clock gate waits for the pop or for
 // susp_valid. The port runs its own copy of the crossbar arbitration and pops
 // its head on that copy's grant. In the cycle after the grant the popped
-// entry drives the data bus to the slices. A record whose ID is out of range is accepted and dropped
-// here, and it never reaches a slice.
+// entry drives the data bus to the slices. A record whose ID is out of range
+// is accepted and dropped here, and it never reaches a slice.
 module csched_suspend_port #(
     parameter IDS_PER_SLICE = 32,
     parameter PORT = 0
@@ -158,27 +158,42 @@ module csched_suspend_port #(
 
     // events, registered next to the pins
     reg accepted_q;
-    reg dropped_q;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             sent_q <= 1'b0;
             accepted_q <= 1'b0;
-            dropped_q <= 1'b0;
         end else begin
             sent_q <= pop;
             accepted_q <= store;
-            dropped_q <= accept & ~in_range;
         end
     end
+
+    // With all 32 local IDs in use no ID is out of range, and a drop register
+    // would hold a constant.
+    generate
+        if (IDS_PER_SLICE < 32) begin : g_drops
+            reg dropped_q;
+
+            always @(posedge clk) begin
+                if (!rst_n)
+                    dropped_q <= 1'b0;
+                else
+                    dropped_q <= accept & ~in_range;
+            end
+
+            assign dropped = dropped_q;
+        end else begin : g_no_drops
+            assign dropped = 1'b0;
+        end
+    endgenerate
 
     assign head_target = head_target_q;
     assign send_id = sent_record[148:144];
     assign send_data = sent_record[143:0];
     assign accepted = accepted_q;
-    assign dropped = dropped_q;
 
-    // A record in the send register is covered until the slice's busy is.
+    // A record on the data bus is covered until the slice's busy is.
     assign busy = head_full | sent_q;
 
 endmodule
