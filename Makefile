@@ -11,8 +11,15 @@ SHELL := /bin/bash
 
 export PROJECT_DIR FLOW_DIR FLOW_HOME
 
-# Libraries and cells
+# Libraries and cells. Release 2.0's hand-off also reads its SLVT cells and
+# its constraints at 1,000 ps.
 VTS := RVT LVT
+ifneq ($(filter handoff%,$(MAKECMDGOALS)),)
+ifeq ($(or $(RELEASE),2.0),2.0)
+VTS := RVT LVT SLVT
+export CSCHED_PERIOD := 1000
+endif
+endif
 SLOW_LIBS := $(foreach vt,$(VTS),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
 	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \

@@ -7,8 +7,10 @@ CI_JOBS := 4
 CI_CHECKS := lock,design,bench,mutants,coverage
 CI_STEPS := signoff-slice signoff-top place-slice equivalence-slice early-slice early-top check-floorplan check-latency check-reset
 
+# Release 2.0 only: the older releases are judged by their own make targets.
 # The top is judged on its placed DEF, which needs the routed slice's views.
-CI_EARLY_TOP := $(BUILD)/csched/place.def
+CI_V20 = $(MAKE) --no-print-directory BUILD=$(V20_BUILD) RTL_ROOT=build/v20/src/rtl CSCHED_PERIOD=1000 \
+	VTS="$(V20_VTS)" DONT_USE="$(V20_DONT_USE)"
 
 # Partial sign-off: $(call signoff_step,config,out folder,options)
 signoff_step = mkdir -p $(CI_DIR) && \
@@ -34,32 +36,36 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -eq $(words $(CI_STEPS)) ]
 
-# Release 1.2's configurations: 1.1's slice and 1.2's top, whose bench and
-# RTL are 1.1's patched copies
-ci-signoff-slice: eco-src
-	$(call signoff_step,signoff/csched_slice_eco1.toml,$(CI_DIR)/signoff_slice,--only $(CI_CHECKS))
+ci-signoff-slice: v20-src
+	$(call signoff_step,signoff/csched_slice_1ghz.toml,$(CI_DIR)/signoff_slice,--only $(CI_CHECKS))
 
-ci-signoff-top: eco-src
-	$(call signoff_step,signoff/csched_v12.toml,$(CI_DIR)/signoff_top,--only $(CI_CHECKS))
+ci-signoff-top: v20-src
+	$(call signoff_step,signoff/csched_1ghz.toml,$(CI_DIR)/signoff_top,--only $(CI_CHECKS))
 
 # The placed slice must have every endpoint constrained, every constraint
 # matching something, legal macros and every supply pin connected.
-ci-place-slice: place-slice
+ci-place-slice: place-slice-1ghz
+	$(CI_V20) ci-place-slice-check
+
+.PHONY: ci-place-slice-check
+ci-place-slice-check:
 	LIBS="$(SLOW_LIBS) $(SLICE_MACRO_LIBS)" DB=$(csched_slice_RESULTS)/3_6_place_repair_timing.odb PLATFORM_DIR=$(PLATFORM_DIR) \
 	SDC=$(PROJECT_DIR)/constraints/csched_slice.sdc \
 	$(call run_layout_script,$(FLOW_DIR)/common/check_placed.tcl,$(CI_DIR)/check_placed_slice.log); \
 	status=$$?; cat $(CI_DIR)/check_placed_slice.log; [ $$status -eq 0 ]
 	! grep -E 'STA-036[0-9]|not found' $(CI_DIR)/check_placed_slice.log
 
-ci-equivalence-slice: equivalence-slice
+ci-equivalence-slice: place-slice-1ghz
+	$(CI_V20) equivalence-slice
 
-ci-early-slice: $(BUILD)/csched_slice/place.def
-	$(call signoff_step,signoff/csched_slice.toml,$(CI_DIR)/early_slice,--early $<)
+ci-early-slice: place-slice-1ghz
+	$(call signoff_step,signoff/csched_slice_1ghz.toml,$(CI_DIR)/early_slice,--early $(V20_BUILD)/csched_slice/place.def)
 
-ci-early-top: $(CI_EARLY_TOP)
-	$(call signoff_step,signoff/csched.toml,$(CI_DIR)/early_top,--early $<)
+ci-early-top: place-top-1ghz
+	$(call signoff_step,signoff/csched_1ghz.toml,$(CI_DIR)/early_top,--early $(V20_TOP)/place.def)
 
-ci-check-floorplan: check-floorplan
+ci-check-floorplan: place-top-1ghz
+	$(CI_V20) check-floorplan FLOORPLAN_TOP=csched_1ghz
 
 # Suspend-to-count latency, probed inside the slices in an RTL simulation
 LATENCY_DIR := $(PROJECT_DIR)/build/latency
@@ -75,6 +81,9 @@ check-latency:
 	cd $(LATENCY_DIR) && timeout 600 ./obj_dir/latency | tee run.log; [ $${PIPESTATUS[0]} -eq 0 ]
 	grep -q '^LATENCY PASS' $(LATENCY_DIR)/run.log
 
-ci-check-latency: check-latency
+# Release 2.0's sources: 1.1's patched RTL with rtl_1ghz/ in place
+ci-check-latency: v20-src
+	$(MAKE) --no-print-directory check-latency 'LATENCY_SOURCES=$(V20_SOURCES)'
 
-ci-check-reset: check-reset
+ci-check-reset: v20-src
+	$(MAKE) --no-print-directory check-reset 'RESET_SOURCES=$(V20_SOURCES)'

@@ -6,9 +6,10 @@ HANDOFF_MODES := func shift capture mbist
 HANDOFF_THREADS := 4
 HANDOFF_RUN ?=
 
-# Inputs, release 1.2's layouts unless RELEASE=1.1 or 1.0. They are only
-# read, and each can point at a frozen copy.
-RELEASE ?= 1.2
+# Inputs, release 2.0's layouts unless RELEASE=1.2, 1.1 or 1.0. They are
+# only read, and each can point at a frozen copy. The Makefile reads the
+# SLVT libraries and sets the 1,000 ps period for release 2.0's hand-off.
+RELEASE ?= 2.0
 ifeq ($(RELEASE),1.0)
 HANDOFF_SLICE_FINAL ?= $(BUILD)/csched_slice/final
 HANDOFF_SLICE_DB ?= $(csched_slice_RESULTS)/6_final.odb
@@ -27,6 +28,15 @@ HANDOFF_SLICE_VIEWS ?= $(ECO_SLICE_VIEWS)
 HANDOFF_RTL ?= $(ECO_SRC)/rtl
 HANDOFF_SLICE_SIGNOFF ?= csched_slice_eco1
 HANDOFF_TOP_SIGNOFF ?= csched_eco1
+else ifeq ($(RELEASE),2.0)
+HANDOFF_SLICE_FINAL ?= $(V20_BUILD)/csched_slice/final
+HANDOFF_SLICE_DB ?= $(V20_BUILD)/csched_slice/orfs/results/asap7/csched_slice/base/6_final.odb
+HANDOFF_TOP_FINAL ?= $(V20_TOP)/final
+HANDOFF_TOP_DB ?= $(V20_TOP)/orfs/results/asap7/csched/base/6_final.odb
+HANDOFF_SLICE_VIEWS ?= $(V20_BUILD)/csched_slice/views
+HANDOFF_RTL ?= $(V20_SRC)/rtl
+HANDOFF_SLICE_SIGNOFF ?= csched_slice_1ghz
+HANDOFF_TOP_SIGNOFF ?= csched_1ghz
 else
 # Release 1.2: a new top with release 1.1's slices and RTL
 HANDOFF_SLICE_FINAL ?= $(ECO_SLICE)/final

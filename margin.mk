@@ -26,7 +26,7 @@ grt-margin: THREADS := $(MARGIN_THREADS)
 grt-margin:
 	@[ -n "$(MARGIN_NAME)" ] || { echo "grt-margin: MARGIN_NAME must name the run"; exit 1; }
 	@case "$(MARGIN_NAME)" in */*|.*) echo "grt-margin: MARGIN_NAME must be a plain folder name"; exit 1;; esac
-	@case "$(notdir $(abspath $(MARGIN_LEVEL_DIR)))" in csched|csched_v*) ;; *) echo "grt-margin: only the top (flow/csched*) has channels to measure"; exit 1;; esac
+	@case "$(notdir $(abspath $(MARGIN_LEVEL_DIR)))" in csched|csched_v*|csched_1ghz) ;; *) echo "grt-margin: only the top (flow/csched*) has channels to measure"; exit 1;; esac
 	@for file in $(MARGIN_DB) $(MARGIN_SDC) $(MARGIN_LEVEL_DIR)/config.mk $(MARGIN_LEFS) $(MARGIN_SLOW_LIBS) $(MARGIN_FAST_LIBS); do \
 	[ -r $$file ] || { echo "grt-margin: missing $$file"; exit 1; }; \
 	done

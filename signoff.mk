@@ -1,16 +1,16 @@
 # Whole sign-off, included by the Makefile: make signoff
 #
-# Release 1.2 is a new layout of release 1.1's top with 1.1's slices. make
-# signoff builds release 1.0 and its ECO (make eco), lays out 1.2's top
-# (make final-v12), runs the sign-off command on the ECO's slice and then on
-# 1.2's top, one whole run at a time, then the project's own checks on those
-# layouts and the measurements of release 1.2's targets. Every step runs,
-# and the target fails at the end if any step failed. make release then
-# applies the release bars to the same layouts.
+# Release 2.0 is the 1.0 GHz grade. make signoff builds release 1.2's top,
+# whose outline and pins 2.0 keeps, lays out 2.0's slice and top (make
+# final-1ghz), runs the sign-off command on 2.0's slice and then on its top,
+# one whole run at a time, then the project's own checks on those layouts and
+# the measurements of census, power, routing margin and bump phases. Every
+# step runs, and the target fails at the end if any step failed. make release
+# then applies the release bars to the same layouts.
 #
-# Releases 1.0 and 1.1 stay: make signoff-1.0 and signoff-1.1 judge their
-# rebuilt layouts in the same way, and release-1.0 and release-1.1 apply
-# their bars.
+# Releases 1.0 to 1.2 stay: make signoff-1.0, signoff-1.1 and signoff-1.2
+# judge their rebuilt layouts in the same way, and release-1.0 to
+# release-1.2 apply their bars.
 
 SIGNOFF_DIR := $(PROJECT_DIR)/build/signoff
 SIGNOFF_JOBS := 4
@@ -46,13 +46,31 @@ V12_CHECK_VARS = 'LATENCY_SOURCES=$(ECO_SOURCES)' 'RESET_SOURCES=$(ECO_SOURCES)'
 	SHIFT_TOP_SLICE_SPEF=$(SIGNOFF_DIR)/csched_slice_eco1/parasitics/TT.spef \
 	SHIFT_TOP_SLICE_VIEW=$(ECO_SLICE_VIEWS)/csched_slice_typical.lib
 
+# The same checks on release 2.0's layouts, RTL and sign-off runs. The
+# checks that read layouts by level run in 2.0's build folder.
+V20_SOURCES = $(addprefix $(V20_SRC)/,$(sort $(wildcard rtl/*.v) $(patsubst rtl_1ghz/%,rtl/%,$(wildcard rtl_1ghz/*.v)))) \
+	$(wildcard $(PROJECT_DIR)/models/*.v)
+V20_CHECK_VARS = BUILD=$(V20_BUILD) RTL_ROOT=$(patsubst $(PROJECT_DIR)/%,%,$(V20_SRC))/rtl CSCHED_PERIOD=1000 FLOORPLAN_TOP=csched_1ghz \
+	'LATENCY_SOURCES=$(V20_SOURCES)' 'RESET_SOURCES=$(V20_SOURCES)' \
+	SCAN_NETLIST=$(V20_BUILD)/csched_slice/final/final.v SCAN_MACROS_IDLE=1 \
+	SCAN_TOP_NETLIST=$(V20_TOP)/final/final.v SCAN_TOP_SLICE_NETLIST=$(V20_BUILD)/csched_slice/final/final.v \
+	FLAT_TOP=$(V20_TOP)/final FLAT_SLICE=$(V20_BUILD)/csched_slice/final \
+	SLVT_SLICE_NETLIST=$(V20_BUILD)/csched_slice/final/final.v SLVT_TOP_FINAL=$(V20_TOP)/final/final.v \
+	SHIFT_SIGNOFF=$(SIGNOFF_DIR)/csched_slice_1ghz SHIFT_DEF=$(V20_BUILD)/csched_slice/final/final.def \
+	SHIFT_SPEF=$(SIGNOFF_DIR)/csched_slice_1ghz/parasitics/TT.spef \
+	SHIFT_TOP_SIGNOFF=$(SIGNOFF_DIR)/csched_1ghz SHIFT_TOP_DEF=$(V20_TOP)/final/final.def \
+	SHIFT_TOP_SPEF=$(SIGNOFF_DIR)/csched_1ghz/parasitics/TT.spef \
+	SHIFT_TOP_SLICE_SPEF=$(SIGNOFF_DIR)/csched_slice_1ghz/parasitics/TT.spef \
+	SHIFT_TOP_SLICE_VIEW=$(V20_BUILD)/csched_slice/views/csched_slice_typical.lib
+V20_MEASURES := census-1ghz power-classes-1ghz grt-margin-1ghz bump-phases-1ghz floorplan-picture-1ghz
+
 # Measurements of release 1.2's targets, on the layouts that the sign-off
 # judged
 V12_MEASURES := census-v12 power-classes-v12 grt-margin-base grt-margin-v12 bump-phases-v12 floorplan-picture-v12 targets-v12
 SIGNOFF_PHASE_JOBS ?= 8
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-slice signoff-top signoff-slice-eco1 signoff-top-eco1 signoff-top-v12
-.PHONY: $(V12_MEASURES)
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-slice signoff-top signoff-slice-eco1 signoff-top-eco1 signoff-top-v12
+.PHONY: signoff-slice-1ghz signoff-top-1ghz $(V12_MEASURES) $(V20_MEASURES)
 
 # One whole run of a configuration: $(call signoff_run,name)
 signoff_run = mkdir -p $(SIGNOFF_DIR) && \
@@ -73,6 +91,36 @@ signoff-top-eco1: eco-top eco-synth
 
 signoff-top-v12: final-v12 eco-synth
 	$(call signoff_run,csched_v12)
+
+signoff-slice-1ghz: final-slice-1ghz
+	$(call signoff_run,csched_slice_1ghz)
+
+signoff-top-1ghz: final-1ghz final-v12
+	$(call signoff_run,csched_1ghz)
+
+census-1ghz:
+	$(MAKE) --no-print-directory census CENSUS_NAME=1ghz CENSUS_TOP=$(V20_TOP)/final \
+		CENSUS_TOP_DB=$(V20_TOP)/orfs/results/asap7/csched/base/6_final.odb CENSUS_TOP_SYNTH=$(V20_BUILD)/csched/synth/synth.v \
+		CENSUS_SLICE=$(V20_BUILD)/csched_slice/final \
+		CENSUS_SLICE_DB=$(V20_BUILD)/csched_slice/orfs/results/asap7/csched_slice/base/6_final.odb \
+		CENSUS_SLICE_SYNTH=$(V20_BUILD)/csched_slice/synth/synth.v CENSUS_VIEWS=$(V20_BUILD)/csched_slice/views
+
+power-classes-1ghz:
+	$(MAKE) --no-print-directory power-classes POWER_SIGNOFF=$(SIGNOFF_DIR)/csched_1ghz POWER_NAME=1ghz \
+		POWER_SYNTH=$(V20_BUILD)/csched/synth/synth.v POWER_SLICE_LEF=$(V20_BUILD)/csched_slice/views/csched_slice.lef \
+		POWER_LIMITS=$(PROJECT_DIR)/signoff/csched_1ghz.limits.toml
+
+grt-margin-1ghz:
+	$(MAKE) --no-print-directory grt-margin MARGIN_NAME=1ghz MARGIN_DB=$(V20_TOP)/orfs/results/asap7/csched/base/4_cts.odb \
+		MARGIN_LEVEL_DIR=flow/csched_1ghz MARGIN_VIEWS=$(V20_BUILD)/csched_slice/views
+
+bump-phases-1ghz:
+	$(MAKE) --no-print-directory bump-phases PHASE_CONFIG=signoff/csched_1ghz.toml \
+		PHASE_JOBS=$(SIGNOFF_PHASE_JOBS)
+
+floorplan-picture-1ghz:
+	$(MAKE) --no-print-directory floorplan-picture PICTURE_DEF=$(V20_TOP)/final/final.def \
+		PICTURE_VIEWS=$(V20_BUILD)/csched_slice/views PICTURE_OUT=$(PROJECT_DIR)/build/margin/floorplan_1ghz.png
 
 census-v12:
 	$(MAKE) --no-print-directory census CENSUS_NAME=v12 CENSUS_TOP=$(V12)/final \
@@ -122,7 +170,10 @@ done
 endef
 
 signoff:
-	$(call signoff_all,$(SIGNOFF_DIR)/summary.txt,eco final-v12 signoff-slice-eco1 signoff-top-v12 $(SIGNOFF_CHECKS) $(V12_MEASURES),$(V12_CHECK_VARS))
+	$(call signoff_all,$(SIGNOFF_DIR)/summary.txt,eco final-v12 final-1ghz signoff-slice-1ghz signoff-top-1ghz $(SIGNOFF_CHECKS) $(V20_MEASURES),$(V20_CHECK_VARS))
+
+signoff-1.2:
+	$(call signoff_all,$(SIGNOFF_DIR)/summary-1.2.txt,eco final-v12 signoff-slice-eco1 signoff-top-v12 $(SIGNOFF_CHECKS) $(V12_MEASURES),$(V12_CHECK_VARS))
 
 signoff-1.1:
 	$(call signoff_all,$(SIGNOFF_DIR)/summary-1.1.txt,eco signoff-slice-eco1 signoff-top-eco1 $(SIGNOFF_CHECKS),$(ECO_CHECK_VARS))
@@ -132,7 +183,7 @@ signoff-1.0:
 
 # Release bars on the layouts that make signoff built, one level at a time:
 # nothing may be open. Each verdict line goes to release.txt.
-.PHONY: release release-1.1 release-1.0
+.PHONY: release release-1.2 release-1.1 release-1.0
 
 # $(call release_run,configurations,verdict file)
 define release_run
@@ -147,7 +198,10 @@ done
 endef
 
 release:
-	$(call release_run,csched_slice_eco1 csched_v12,$(SIGNOFF_DIR)/release.txt)
+	$(call release_run,csched_slice_1ghz csched_1ghz,$(SIGNOFF_DIR)/release.txt)
+
+release-1.2:
+	$(call release_run,csched_slice_eco1 csched_v12,$(SIGNOFF_DIR)/release-1.2.txt)
 
 release-1.1:
 	$(call release_run,csched_slice_eco1 csched_eco1,$(SIGNOFF_DIR)/release-1.1.txt)

@@ -14,15 +14,31 @@ proc result {ok name detail} {
     }
 }
 
-proc setting {config name} {
+# A setting of a layout configuration, the last assignment winning, with
+# the configurations that it includes read in place
+proc setting_in {config name} {
     set file [open $config]
     set found ""
     while {[gets $file line] >= 0} {
-        if {[regexp "^\\s*export\\s+$name\\s*\\??=\\s*(\[^#\]*)" $line -> value]} {
+        if {[regexp {^\s*include\s+(\S+)\s*$} $line -> included]} {
+            set included [string map [list {$(FLOW_DIR)} $::env(FLOW_DIR)] $included]
+            if {![file readable $included]} {
+                error "$config includes $included, which cannot be read"
+            }
+            set value [setting_in $included $name]
+            if {$value ne ""} {
+                set found $value
+            }
+        } elseif {[regexp "^\\s*export\\s+$name\\s*\\??=\\s*(\[^#\]*)" $line -> value]} {
             set found [string trim $value]
         }
     }
     close $file
+    return $found
+}
+
+proc setting {config name} {
+    set found [setting_in $config $name]
     if {$found eq ""} {
         error "$name is not set in $config"
     }
