@@ -70,7 +70,7 @@ V12_MEASURES := census-v12 power-classes-v12 grt-margin-base grt-margin-v12 bump
 SIGNOFF_PHASE_JOBS ?= 8
 
 .PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-slice signoff-top signoff-slice-eco1 signoff-top-eco1 signoff-top-v12
-.PHONY: signoff-slice-1ghz signoff-top-1ghz $(V12_MEASURES) $(V20_MEASURES)
+.PHONY: signoff-slice-1ghz signoff-top-1ghz checks-1ghz $(V12_MEASURES) $(V20_MEASURES)
 
 # One whole run of a configuration: $(call signoff_run,name)
 signoff_run = mkdir -p $(SIGNOFF_DIR) && \
@@ -171,6 +171,10 @@ endef
 
 signoff:
 	$(call signoff_all,$(SIGNOFF_DIR)/summary.txt,eco final-v12 final-1ghz signoff-slice-1ghz signoff-top-1ghz $(SIGNOFF_CHECKS) $(V20_MEASURES),$(V20_CHECK_VARS))
+
+# The project's checks alone on release 2.0's layouts
+checks-1ghz:
+	$(call signoff_all,$(SIGNOFF_DIR)/checks-1ghz.txt,v20-src $(SIGNOFF_CHECKS),$(V20_CHECK_VARS))
 
 signoff-1.2:
 	$(call signoff_all,$(SIGNOFF_DIR)/summary-1.2.txt,eco final-v12 signoff-slice-eco1 signoff-top-v12 $(SIGNOFF_CHECKS) $(V12_MEASURES),$(V12_CHECK_VARS))

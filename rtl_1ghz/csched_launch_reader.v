@@ -262,11 +262,20 @@ module csched_launch_reader (
     reg  [1:0] entry_buffer;
     reg  [1:0] entry_slot;
 
+    // The port shows an entry's fields even while it is empty, so they take
+    // the reset.
     genvar index;
     generate
         for (index = 0; index < 2; index = index + 1) begin : g_entry
             always @(posedge clk) begin
-                if (entry_load[index]) begin
+                if (!rst_n) begin
+                    entry_first[index] <= 1'b0;
+                    entry_last[index] <= 1'b0;
+                    entry_id[index] <= 7'd0;
+                    entry_lane_valid[index] <= 4'd0;
+                    entry_buffer[index] <= 1'b0;
+                    entry_slot[index] <= 1'b0;
+                end else if (entry_load[index]) begin
                     entry_first[index] <= word_first;
                     entry_last[index] <= word_last;
                     entry_id[index] <= word_id;

@@ -28,7 +28,6 @@ module csched_slice_scan_tb;
         .push_id         (20'd0),
         .push_data       (576'd0),
         .push_hold       (4'd0),
-        .push_taken      (),
         .hold            (),
         .pop_valid       (),
         .pop_first       (),
