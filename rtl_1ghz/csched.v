@@ -867,10 +867,12 @@ module csched #(
     assign count_range_errors = range_errors_q;
 
 `ifndef SYNTHESIS
+`ifndef FUNCTIONAL
     // The ports' arbiter copies must pop exactly what the slices' taps
     // select, and no port may be selected by two slices. A pop in one cycle
-    // shows as a select bit in the next. The check arms at the first reset,
-    // because gate-level runs start from random state.
+    // shows as a select bit in the next. The check arms at the first reset.
+    // It reaches into the slices' taps, so it is left out where the slices
+    // are netlists, which are built with the kit's cell models (FUNCTIONAL).
     reg       xbar_check_armed;
     reg [3:0] pop_q;
 
@@ -900,6 +902,7 @@ module csched #(
     assert property (@(posedge clk) disable iff (!core_rst_n || !xbar_check_armed)
                      selected_twice == 4'd0)
         else $error("crossbar ports %b selected by two slices", selected_twice);
+`endif
 `endif
 
     // Scan chains are stitched by the flow, which ends each chain at a top
