@@ -35,9 +35,9 @@ V12_SLICE_INPUTS := $(V12_SLICE_VIEWS)/csched_slice.lef $(V12_SLICE_VIEWS)/csche
 V12_FLOOR := $(addprefix flow/csched/,outline.tcl strip.tcl pins.tcl macros.tcl regions.tcl pdn.tcl pdn_west.tcl fastroute.tcl) \
 	flow/csched/parasitics.tcl $(COMMON_FLOOR)
 V12_PLACE := flow/csched/scan_chains.tcl flow/common/dont_use.tcl $(COMMON_PLACE)
-V12_CTS := flow/common/cts_detach.tcl $(addprefix flow/csched_v12/,cts_repair.tcl cts_ports.tcl)
+V12_CTS := flow/common/cts_detach.tcl flow/common/cts_repair.tcl flow/csched/cts_ports.tcl
 V12_GRT := flow/csched/grt_repair.tcl
-V12_ROUTE := flow/csched_v12/route_eco.tcl tools/hooks/route_hold.tcl flow/csched/route_stubs.tcl flow/csched/parasitics.tcl
+V12_ROUTE := flow/csched/route_eco.tcl tools/hooks/route_hold.tcl flow/csched/route_stubs.tcl flow/csched/parasitics.tcl
 V12_FINAL := $(FINAL_SCRIPTS) $(V12_SLICE_GDS)
 
 # One stage: $(1) name, $(2) stage before it, $(3) its own inputs, $(4)

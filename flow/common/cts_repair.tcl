@@ -110,7 +110,14 @@ source $::env(CSCHED_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing_helper
+# From release 1.2 on the top repairs setup alone here (CTS_REPAIR_SETUP_ONLY):
+# against the placement estimate, the clock units' latencies came out up to
+# 30 ps off after routing, so hold is repaired on the routed design alone.
+if {[info exists ::env(CTS_REPAIR_SETUP_ONLY)] && $::env(CTS_REPAIR_SETUP_ONLY)} {
+    repair_timing_helper -setup
+} else {
+    repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,5 +1,7 @@
-# Edits to the top's built tree: hclk brought in phase with clk, and port
-# registers moved to leaves near the mean
+# Edits to the top's built tree: hclk brought in phase with clk, port
+# registers moved to leaves near the mean, and from release 1.2 on delay
+# cells at the suspend data inputs (SUSPEND_DELAY_CELLS) and input units fed
+# from an earlier net through buffers of their own (PORT_EARLY_FEEDS)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -91,8 +93,15 @@ detailed_placement
 # and output registers 30 ps after it, within windows that stay 15 ps
 # inside sign-off's because routing moves the arrivals a little.
 estimate_parasitics -placement
+# At 1,000 ps the windows are narrower and nearer the mean (PORT_WINDOWS,
+# PORT_AIMS), because sign-off's limit is then 50 ps and setup binds.
 set windows {input {-45.0 -15.0} output {15.0 45.0} both {-30.0 30.0}}
+set early_feeds [expr {[info exists ::env(PORT_EARLY_FEEDS)] && $::env(PORT_EARLY_FEEDS)}]
 set aims {input -30.0 output 30.0}
+if {[info exists ::env(PORT_WINDOWS)]} {
+    set windows $::env(PORT_WINDOWS)
+    set aims $::env(PORT_AIMS)
+}
 
 proc clock_pin {cell} {
     foreach pin [get_pins -of_objects $cell] {
@@ -221,6 +230,7 @@ lassign [unit_table] mean units
 set shifted 0
 set delay_buffers 0
 set delayed [dict create]
+set early_units {}
 dict for {head entry} $units {
     lassign $entry inst feed x y offset count inputs outputs
     if {$inputs >= 0.8 * $count} {
@@ -239,6 +249,7 @@ dict for {head entry} $units {
         set start [pin_arrival $feed]
         set best ""
         set best_error [expr {abs($offset - $aim)}]
+        set early ""
         set net [$feed getNet]
         for {set depth 0} {$depth < 6} {incr depth} {
             set upper ""
@@ -250,21 +261,41 @@ dict for {head entry} $units {
             set net [$upper_input getNet]
             if {$net eq "NULL" || [llength [$net getBTerms]] > 0} break
             set predicted [expr {$offset - ($start - [pin_arrival $upper_input])}]
-            if {$predicted < $low - 5.0} break
+            if {$predicted < $low - 5.0} {
+                if {$early_feeds} {
+                    set early $net
+                    set early_offset $predicted
+                }
+                break
+            }
             if {abs($predicted - $aim) < $best_error} {
                 set best $net
                 set best_error [expr {abs($predicted - $aim)}]
                 set best_offset $predicted
             }
         }
-        if {$best eq ""} {
+        if {$best ne "" && ($early eq "" || $best_error <= $aim - $low)} {
+            $feed disconnect
+            $feed connect $best
+            puts [format "cts_ports: input unit %s (%d registers) from %+.1f ps to about %+.1f ps, fed from %s" \
+                $head $count $offset $best_offset [$best getName]]
+            incr shifted
+            continue
+        }
+
+        # Where the tree's stages are too long to land in the window, the
+        # unit is fed from the first net before it, through buffers of its
+        # own. The first buffer measures a stage, and the unit then takes
+        # as many as bring it nearest the aim.
+        if {$early eq ""} {
             puts [format "cts_ports: input unit %s at %+.1f ps has no net above it nearer %+.0f ps" $head $offset $aim]
             continue
         }
         $feed disconnect
-        $feed connect $best
-        puts [format "cts_ports: input unit %s (%d registers) from %+.1f ps to about %+.1f ps, fed from %s" \
-            $head $count $offset $best_offset [$best getName]]
+        $feed connect $early
+        set place [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        set feed_pin [get_pins "$head/[[$feed getMTerm] getName]"]
+        lappend early_units [list $head $feed_pin $place $early_offset]
         incr shifted
     } elseif {$side eq "output" && $offset < $low} {
         # About 15 ps a buffer at the slow corner
@@ -284,6 +315,49 @@ dict for {head entry} $units {
         incr shifted
     }
 }
+# Input units fed from an earlier net get their buffers
+proc unit_offset {head} {
+    upvar 1 block block port_registers port_registers
+    lassign [unit_table] mean units
+    lindex [dict get $units $head] 4
+}
+proc add_port_delay {feed_pin place} {
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $feed_pin -location $place \
+        -buffer_name port_delay -net_name port_delay]
+    [[sta::sta_to_db_pin $feed_pin] getNet] setSigType CLOCK
+    if {[catch {get_full_name $buffer} buffer_name]} { set buffer_name [$buffer getName] }
+    return $buffer_name
+}
+set input_aim [dict get $aims input]
+lassign [dict get $windows input] input_low input_high
+foreach entry $early_units {
+    lassign $entry head feed_pin place
+    estimate_parasitics -placement
+    set before [unit_offset $head]
+    set buffers [list [add_port_delay $feed_pin $place]]
+    estimate_parasitics -placement
+    set offset [unit_offset $head]
+    set stage [expr {$offset - $before}]
+    if {$stage <= 0} {
+        error "cts_ports.tcl: a buffer ahead of $head added no delay"
+    }
+    set wanted [expr {max(1, int(round(($input_aim - $before) / $stage)))}]
+    while {[llength $buffers] < $wanted} {
+        lappend buffers [add_port_delay $feed_pin $place]
+    }
+    estimate_parasitics -placement
+    set offset [unit_offset $head]
+    while {$offset > $input_high && [llength $buffers] > 1} {
+        remove_buffers [get_cells [lindex $buffers end]]
+        set buffers [lrange $buffers 0 end-1]
+        estimate_parasitics -placement
+        set offset [unit_offset $head]
+    }
+    incr delay_buffers [llength $buffers]
+    puts [format "cts_ports: input unit %s from %+.1f ps behind %d buffers of %.1f ps, now %+.1f ps" \
+        $head $before [llength $buffers] $stage $offset]
+}
+
 # A unit that came out past its window gives back a buffer.
 estimate_parasitics -placement
 lassign [unit_table] mean units
@@ -403,4 +477,38 @@ foreach side {input output both} {
     set offsets [lsort -real $offsets]
     puts [format "cts_ports: %s registers %+.1f to %+.1f ps from the mean, median %+.1f" $side \
         [lindex $offsets 0] [lindex $offsets end] [lindex $offsets [expr {[llength $offsets] / 2}]]]
+}
+
+# Suspend data inputs, from release 1.2 on
+# The suspend ports have no minimum delay and their skid buffers sit at the
+# pins, so every data bit needs about 30 ps more at the fast corner than its
+# port buffer gives. A delay cell in place of the buffer gives it once for
+# both registers that the bit feeds, where hold repair put three or four
+# buffers on each. Only bits with setup to spare take one.
+if {[info exists ::env(SUSPEND_DELAY_CELLS)] && $::env(SUSPEND_DELAY_CELLS)} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set delay_cell [get_lib_cells */HB4xp67_ASAP7_75t_R]
+    set delay_spare [expr {[info exists ::env(SUSPEND_DELAY_SPARE)] ? $::env(SUSPEND_DELAY_SPARE) : 200.0}]
+    set swapped 0
+    set kept 0
+    foreach port [get_ports -quiet susp*_data*] {
+        set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+        if {[llength $loads] != 1} {
+            error "cts_ports.tcl: [get_full_name $port] drives [llength $loads] pins, not one port buffer"
+        }
+        set buffer [get_cells -of_objects $loads]
+        if {![regexp {^BUF} [get_property $buffer ref_name]]} {
+            error "cts_ports.tcl: [get_full_name $port] drives [get_property $buffer ref_name], not a buffer"
+        }
+        set output [get_pins -of_objects $buffer -filter "direction == output"]
+        if {[get_property $output slack_max] < $delay_spare || [get_property $output slack_min] > 40.0} {
+            incr kept
+            continue
+        }
+        replace_cell $buffer $delay_cell
+        set_dont_touch $buffer
+        incr swapped
+    }
+    puts "cts_ports: $swapped suspend data port buffers now delay cells, $kept kept"
 }

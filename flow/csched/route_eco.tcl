@@ -1,8 +1,9 @@
 # Setup and hold repair on the routed top, from extracted parasitics, before fill
 
 # The suspend inputs' registers sit 30 to 60 ps after the mean clock arrival
-# that their 0 ps budget counts from, and routing moved their hold by up to
-# 30 ps against the global routes. The repair here sees the routed wires.
+# that their 0 ps budget counts from (release 1.0), and routing moved their
+# hold by up to 30 ps against the global routes. The repair here sees the
+# routed wires.
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/csched/parasitics.tcl
@@ -60,9 +61,15 @@ foreach line [split $slews \n] {
 }
 puts "route_eco: $index slew buffers"
 
-# Every input port must drive a buffer and nothing else. The repair after
+# Every input port must drive a buffer and nothing else. From release 1.2 on
+# a suspend data bit's buffer may be a delay cell (PORT_DELAY_CELLS). The
+# repair after
 # placement can take a port's buffer out (ahb_hwdata[14] on T24), so such a
 # port gets one back here, beside its pin.
+set port_buffer_pattern {^BUF}
+if {[info exists ::env(PORT_DELAY_CELLS)] && $::env(PORT_DELAY_CELLS)} {
+    set port_buffer_pattern {^(BUF|HB)}
+}
 set index 0
 foreach port [all_inputs -no_clocks] {
     set net [get_nets -quiet -of_objects $port]
@@ -70,7 +77,7 @@ foreach port [all_inputs -no_clocks] {
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
     set bare {}
     foreach load $loads {
-        if {![regexp {^BUF} [get_property [get_cells -of_objects $load] ref_name]]} { lappend bare $load }
+        if {![regexp $port_buffer_pattern [get_property [get_cells -of_objects $load] ref_name]]} { lappend bare $load }
     }
     if {[llength $bare] == 0} continue
     set box [[lindex [[$block findBTerm [get_full_name $port]] getBPins] 0] getBBox]
@@ -84,10 +91,28 @@ foreach port [all_inputs -no_clocks] {
 }
 puts "route_eco: $index port buffers"
 
-# Sign-off read the suspend inputs' paths of T22 10.5 ps worse than this
-# repair did (a 0.4 ps miss at SS behind 15 hold buffers), so setup keeps
-# 20 ps in hand here.
-repair_timing -setup_margin 20 -hold_margin 5 -verbose
+if {[info exists ::env(ROUTE_HOLD_TCL)]} {
+    # From release 1.2 on, setup keeps the floor's 30 ps and a little more in
+    # hand, since sign-off read the top's worst path 3 ps off this repair's
+    # figure (V7). Hold is repaired here alone, with the kit's delay cells,
+    # and only at the ends that miss the margin (ROUTE_HOLD_TCL). Sign-off
+    # read the suspend inputs' hold 4 to 7 ps below this repair at the fast
+    # corner (V7, V8), so the margin is 20 ps for a floor of 10. The setup
+    # repair then runs again for what the hold cells took.
+    repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -verbose
+    if {[info exists ::env(SLVT_SWAP_TCL)]} {
+        source $::env(SLVT_SWAP_TCL)
+    }
+    unset_dont_use $::env(HOLD_CELLS)
+    source $::env(ROUTE_HOLD_TCL)
+    set_dont_use $::env(HOLD_CELLS)
+    repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -verbose
+} else {
+    # Release 1.0: sign-off read the suspend inputs' paths of T22 10.5 ps
+    # worse than this repair did (a 0.4 ps miss at SS behind 15 hold
+    # buffers), so setup keeps 20 ps in hand here.
+    repair_timing -setup_margin 20 -hold_margin 5 -verbose
+}
 detailed_placement
 
 # Every net whose pins changed or moved loses its wires and is routed again.

@@ -64,8 +64,11 @@ export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R 
 # Clock tree
 export SRAM_MASTERS = fakeram7_128x64 fakeregfile_64x64
 export PRE_CTS_TCL = $(FLOW_DIR)/common/cts_detach.tcl
-export POST_CTS_TCL = $(FLOW_DIR)/csched_v12/cts_repair.tcl
-export CTS_EDITS_TCL = $(FLOW_DIR)/csched_v12/cts_ports.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/common/cts_repair.tcl
+export CTS_REPAIR_SETUP_ONLY = 1
+export CTS_EDITS_TCL = $(FLOW_DIR)/csched/cts_ports.tcl
+export PORT_EARLY_FEEDS = 1
+export SUSPEND_DELAY_CELLS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -repair_clock_nets -max_skew 25
 
@@ -75,7 +78,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/csched/grt_repair.tcl
 
 # Hold repair on the routed design alone, and setup again, with margins
 # over the floors that the top keeps at sign-off (30 and 10 ps)
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/csched_v12/route_eco.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/csched/route_eco.tcl
+export PORT_DELAY_CELLS = 1
 export ROUTE_SETUP_MARGIN = 35
 export ROUTE_HOLD_MARGIN = 20
 export ROUTE_HOLD_TCL = $(PROJECT_DIR)/tools/hooks/route_hold.tcl
