@@ -76,6 +76,31 @@ csched_slice,setup_slack_ns,0.035
 csched_slice,synth_cells,11947
 csched_slice,timed_endpoints,24311
 csched_slice,wire_length_um,89777.5
+csched_slice_1ghz,bench_beats_per_full_wave,8
+csched_slice_1ghz,bench_cycles,8324
+csched_slice_1ghz,bench_launch_lanes_per_cycle,4
+csched_slice_1ghz,bench_random_lanes_per_cycle,2.6547
+csched_slice_1ghz,bench_random_mean_wave_size,22.2405
+csched_slice_1ghz,bench_random_records_per_cycle,2.6182
+csched_slice_1ghz,bench_skew_id_records_per_cycle,1.1703
+csched_slice_1ghz,bench_skew_slice_records_per_cycle,1.0272
+csched_slice_1ghz,bench_starved_wave_latency_cycles,241
+csched_slice_1ghz,bench_storage_full_records_held,2174
+csched_slice_1ghz,bench_suspend_records_per_cycle,4
+csched_slice_1ghz,bench_workload_window_end_ns,6527.42
+csched_slice_1ghz,bench_workload_window_start_ns,3534.42
+csched_slice_1ghz,cell_area_um2,2255.53
+csched_slice_1ghz,core_area_um2,10777.5
+csched_slice_1ghz,die_area_um2,11005
+csched_slice_1ghz,excepted_endpoints,0
+csched_slice_1ghz,exceptions,5
+csched_slice_1ghz,hold_slack_ns,0.009602
+csched_slice_1ghz,period_ns,1
+csched_slice_1ghz,power_mw,37.9153
+csched_slice_1ghz,setup_slack_ns,0.033699
+csched_slice_1ghz,synth_cells,13767
+csched_slice_1ghz,timed_endpoints,26107
+csched_slice_1ghz,wire_length_um,99656.3
 csched_slice_eco1,bench_beats_per_full_wave,8
 csched_slice_eco1,bench_cycles,7994
 csched_slice_eco1,bench_launch_lanes_per_cycle,4
