@@ -95,7 +95,7 @@ signoff-top-v12: final-v12 eco-synth
 signoff-slice-1ghz: final-slice-1ghz
 	$(call signoff_run,csched_slice_1ghz)
 
-signoff-top-1ghz: final-1ghz final-v12
+signoff-top-1ghz: final-1ghz final-v12 $(V20_FROZEN_START)
 	$(call signoff_run,csched_1ghz)
 
 census-1ghz:

@@ -101,3 +101,18 @@ bench-1ghz-all: $(V20_SRC)/applied
 grade-1ghz:
 	$(MAKE) --no-print-directory grade-measure VTS="$(V20_VTS)" GRADE_TOP=$(V20_TOP)/final \
 		GRADE_SLICE=$(V20_BUILD)/csched_slice/final GRADE_DIR=$(PROJECT_DIR)/build/grade/1ghz
+
+# The start of release 2.0's [frozen] check: release 1.2's routed top, whose
+# ports, pins, pin order and outline 2.0 keeps. Its four slices there have
+# push_taken, which 2.0's slices lack, and sign-off reads the start with
+# 2.0's slice LEF, so those four pin connections are taken out of their
+# nets. Nothing else changes.
+V20_FROZEN_START := $(V20_BUILD)/frozen_start.def
+
+$(V20_FROZEN_START): $(V12)/final/final.def
+	mkdir -p $(@D)
+	[ $$(grep -c '( u_slice[0-3] push_taken )' $<) -eq 4 ]
+	sed -E 's/ \( u_slice[0-3] push_taken \)//' $< > $@.new
+	[ $$(grep -c 'push_taken' $@.new) -eq 0 ]
+	[ $$(diff $< $@.new | grep -c '^<') -eq 4 ]
+	mv $@.new $@

@@ -10,9 +10,11 @@ def = "build/flow_1ghz/csched_1ghz/final/final.def"
 gds = "build/flow_1ghz/csched_1ghz/final/final.gds"
 
 # Ports, pins and outline stay release 1.2's, so that the part drops into
-# the same place. Placement, the clock tree and the chains are new.
+# the same place. Placement, the clock tree and the chains are new. The
+# start is 1.2's routed top without the connections to its slices'
+# push_taken pins, which 2.0's slices lack (make's frozen_start.def).
 [frozen]
-start = "build/flow/csched_v12/final/final.def"
+start = "build/flow_1ghz/frozen_start.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the 1.0 GHz grade of release 1.2's top inside its outline and pins"
 
