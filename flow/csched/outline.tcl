@@ -31,6 +31,15 @@ set logic_width [expr {max($logic_width, $::min_logic_width)}]
 set west_width [expr {4 * ($logic_width + [queue_column_width])}]
 set west_width [expr {ceil($west_width / $::step) * $::step}]
 
+# Release 2.0 keeps 1.2's outline (TOP_CORE_WIDTH), and its wider slices
+# take their width from the west region.
+if {[info exists ::env(TOP_CORE_WIDTH)]} {
+    set west_width [expr {$::env(TOP_CORE_WIDTH) - 4 * $slice_width - 3 * $::slice_channel - $::east_strip}]
+    if {$west_width < 4 * [queue_column_width]} {
+        error [format "outline.tcl: a core of %s um leaves the west region %.3f um, less than its queue columns" \
+            $::env(TOP_CORE_WIDTH) $west_width]
+    }
+}
 set core_width [expr {$west_width + 4 * $slice_width + 3 * $::slice_channel + $::east_strip}]
 set die_width [expr {$core_width + 2 * $::margin}]
 set die_height [expr {$core_height + 2 * $::margin_y}]

@@ -32,3 +32,9 @@ export SLVT_SWAP_TCL = $(FLOW_DIR)/csched_1ghz/slvt_swap.tcl
 export SLVT_SETUP_MARGIN = $(ROUTE_SETUP_MARGIN)
 export FILL_CELLS = $(foreach vt,R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
                     DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+
+# 1.2's outline and pins: the core width that 1.2's west region gave, and
+# every signal pin where 1.2's routed top has it
+export TOP_CORE_WIDTH = 646.488
+export FOOTPRINT_TCL = $(FLOW_DIR)/csched_1ghz/pins.tcl
+export TOP_PIN_DEF = $(PROJECT_DIR)/build/flow_1ghz/frozen_start.def
