@@ -170,7 +170,7 @@ done
 endef
 
 signoff:
-	$(call signoff_all,$(SIGNOFF_DIR)/summary.txt,eco final-v12 final-1ghz signoff-slice-1ghz signoff-top-1ghz $(SIGNOFF_CHECKS) $(V20_MEASURES),$(V20_CHECK_VARS))
+	$(call signoff_all,$(SIGNOFF_DIR)/summary.txt,eco final-v12 check-pins-1.2 final-1ghz signoff-slice-1ghz signoff-top-1ghz $(SIGNOFF_CHECKS) $(V20_MEASURES),$(V20_CHECK_VARS))
 
 # The project's checks alone on release 2.0's layouts
 checks-1ghz:

@@ -116,3 +116,16 @@ $(V20_FROZEN_START): $(V12)/final/final.def
 	[ $$(grep -c 'push_taken' $@.new) -eq 0 ]
 	[ $$(diff $< $@.new | grep -c '^<') -eq 4 ]
 	mv $@.new $@
+
+# 1.2's pins as release 2.0's layout reads them (flow/csched_1ghz/pins_1.2.txt,
+# committed so that 2.0 builds without 1.2): make pins-1.2 writes the file
+# again from 1.2's routed top, and check-pins-1.2 fails if it differs.
+.PHONY: pins-1.2 check-pins-1.2
+pins-1.2: $(V12)/final/final.def
+	python3 scripts/top_pins.py $< flow/csched_1ghz/pins_1.2.txt
+
+check-pins-1.2: $(V12)/final/final.def
+	mkdir -p $(V20_DIR)
+	python3 scripts/top_pins.py $< $(V20_DIR)/pins_1.2.txt
+	cmp $(V20_DIR)/pins_1.2.txt flow/csched_1ghz/pins_1.2.txt
+

@@ -37,4 +37,4 @@ export FILL_CELLS = $(foreach vt,R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t
 # every signal pin where 1.2's routed top has it
 export TOP_CORE_WIDTH = 646.488
 export FOOTPRINT_TCL = $(FLOW_DIR)/csched_1ghz/pins.tcl
-export TOP_PIN_DEF = $(PROJECT_DIR)/build/flow_1ghz/frozen_start.def
+export TOP_PINS = $(FLOW_DIR)/csched_1ghz/pins_1.2.txt
