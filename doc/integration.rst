@@ -539,6 +539,42 @@ stops at the first of these checks that fails. The kit's SRAMs have no
 layout, so their cells in the GDS are empty, and the GPU's stream must put
 the real macros in their place.
 
+The 1.0 GHz grade (release 2.0)
+-------------------------------
+
+Release 2.0 runs ``clk`` at 1.0 ns and drops into the place of the 850 MHz
+part. What stays, and what the GPU's integration must take from 2.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+   * - Ports, pins, pin order, outline
+     - those of release 1.2: every signal pin on the same layer, place and
+       shape (the sign-off's frozen check against 1.2's routed top)
+   * - Clocks and resets
+     - ``clk`` 1.0 ns in mission, capture and BIST, 10 ns in shift; ``hclk``,
+       ``tck``, the resets and their release order as for 1.2
+   * - Port budgets
+     - as for 1.2 in picoseconds (suspend 530 ps, launch 470 ps, AHB-Lite
+       1,000 ps against ``hclk``, TAP and scan 40% of their clock)
+   * - Behaviour at the ports
+     - as the interface specification states, with the figures of its
+       section for release 2.0 (hold threshold 7 free records, four cycles
+       from suspend to count, status counters three cycles behind)
+   * - Scan and memory BIST
+     - the same chains, TAP instructions and BIST sequence; March C- runs at
+       1.0 GHz
+   * - Timing views
+     - new: ``make handoff`` writes release 2.0's (``RELEASE=1.2`` for the
+       850 MHz part); the slice is a new layout, 119.9 x 91.8 um, and the
+       top's west region is 129.2 um wide (1.2: 146.4 um)
+   * - Power and drop
+     - higher than 1.2's at the faster clock; the slice draws 37.92 mW at
+       full rate with a static drop of 0.131% (run SO23); the top's figures
+       stand in the run record
+
 What was not run, and estimates
 -------------------------------
 

@@ -632,6 +632,57 @@ slices included. Overflow is global routing's, DRC the detailed router's count.
      - 0
      -
 
+   * - W2
+     - 1890183 (release 2.0's RTL)
+     - csched (2.0, at 1,000 ps)
+     - final, flat timing with four slices
+     - -183.6
+     -
+     - +9.6
+     - 2,470
+     - 0
+     -
+   * - W8
+     - 1518034 (2.0)
+     - csched (2.0, at 1,000 ps)
+     - final, SLVT swap, no send registers
+     - -48.1
+     -
+     - +12.3
+     - 1,447
+     - 0
+     -
+   * - W11
+     - c3a350e (2.0's RTL), 5a412f8's regions
+     - csched (2.0, at 1,000 ps)
+     - final, port control registers beside their pins
+     - +34.7
+     - 0.0
+     - +12.3
+     - 1,629
+     - 0
+     -
+   * - W12
+     - 363b267 (2.0)
+     - csched_slice and csched (2.0, at 1,000 ps)
+     - final, flat timing
+     - +11.0
+     - 0.0
+     - +9.6
+     - 1,709
+     - 0
+     -
+   * - SO23
+     - 363b267 (2.0)
+     - csched_slice_1ghz
+     - whole sign-off (mutants miss, pending)
+     - +33.7
+     - 0.0
+     - +9.6
+     -
+     - 0
+     - 11,005
+
 Records
 -------
 

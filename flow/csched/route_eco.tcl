@@ -106,6 +106,11 @@ if {[info exists ::env(ROUTE_HOLD_TCL)]} {
     unset_dont_use $::env(HOLD_CELLS)
     source $::env(ROUTE_HOLD_TCL)
     set_dont_use $::env(HOLD_CELLS)
+    # Release 2.0 swaps again at the ends that the hold cells took below the
+    # margin, before the setup repair adds buffers (run W14).
+    if {[info exists ::env(SLVT_SWAP_TCL)]} {
+        source $::env(SLVT_SWAP_TCL)
+    }
     repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -verbose
 } else {
     # Release 1.0: sign-off read the suspend inputs' paths of T22 10.5 ps
