@@ -153,4 +153,9 @@ puts "route_eco: after repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Release 2.0 repairs once more from the routed wires (ROUTE_SECOND_TCL).
+if {[info exists ::env(ROUTE_SECOND_TCL)]} {
+    source $::env(ROUTE_SECOND_TCL)
+}
+
 source $::env(FLOW_DIR)/csched/route_stubs.tcl

@@ -38,3 +38,6 @@ export FILL_CELLS = $(foreach vt,R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t
 export TOP_CORE_WIDTH = 646.488
 export FOOTPRINT_TCL = $(FLOW_DIR)/csched_1ghz/pins.tcl
 export TOP_PINS = $(FLOW_DIR)/csched_1ghz/pins_1.2.txt
+
+# A second repair round from the routed wires
+export ROUTE_SECOND_TCL = $(FLOW_DIR)/csched_1ghz/route_second.tcl
