@@ -99,27 +99,27 @@ signoff-top-1ghz: final-1ghz final-v12 $(V20_FROZEN_START)
 	$(call signoff_run,csched_1ghz)
 
 census-1ghz:
-	$(MAKE) --no-print-directory census CENSUS_NAME=1ghz CENSUS_TOP=$(V20_TOP)/final \
+	$(MAKE) --no-print-directory VTS="$(V20_VTS)" census CENSUS_NAME=1ghz CENSUS_TOP=$(V20_TOP)/final \
 		CENSUS_TOP_DB=$(V20_TOP)/orfs/results/asap7/csched/base/6_final.odb CENSUS_TOP_SYNTH=$(V20_BUILD)/csched/synth/synth.v \
 		CENSUS_SLICE=$(V20_BUILD)/csched_slice/final \
 		CENSUS_SLICE_DB=$(V20_BUILD)/csched_slice/orfs/results/asap7/csched_slice/base/6_final.odb \
 		CENSUS_SLICE_SYNTH=$(V20_BUILD)/csched_slice/synth/synth.v CENSUS_VIEWS=$(V20_BUILD)/csched_slice/views
 
 power-classes-1ghz:
-	$(MAKE) --no-print-directory power-classes POWER_SIGNOFF=$(SIGNOFF_DIR)/csched_1ghz POWER_NAME=1ghz \
+	$(MAKE) --no-print-directory VTS="$(V20_VTS)" power-classes POWER_SIGNOFF=$(SIGNOFF_DIR)/csched_1ghz POWER_NAME=1ghz \
 		POWER_SYNTH=$(V20_BUILD)/csched/synth/synth.v POWER_SLICE_LEF=$(V20_BUILD)/csched_slice/views/csched_slice.lef \
 		POWER_LIMITS=$(PROJECT_DIR)/signoff/csched_1ghz.limits.toml
 
 grt-margin-1ghz:
-	$(MAKE) --no-print-directory grt-margin MARGIN_NAME=1ghz MARGIN_DB=$(V20_TOP)/orfs/results/asap7/csched/base/4_cts.odb \
+	$(MAKE) --no-print-directory VTS="$(V20_VTS)" grt-margin MARGIN_NAME=1ghz MARGIN_DB=$(V20_TOP)/orfs/results/asap7/csched/base/4_cts.odb \
 		MARGIN_LEVEL_DIR=flow/csched_1ghz MARGIN_VIEWS=$(V20_BUILD)/csched_slice/views
 
 bump-phases-1ghz:
-	$(MAKE) --no-print-directory bump-phases PHASE_CONFIG=signoff/csched_1ghz.toml \
+	$(MAKE) --no-print-directory VTS="$(V20_VTS)" bump-phases PHASE_CONFIG=signoff/csched_1ghz.toml \
 		PHASE_JOBS=$(SIGNOFF_PHASE_JOBS)
 
 floorplan-picture-1ghz:
-	$(MAKE) --no-print-directory floorplan-picture PICTURE_DEF=$(V20_TOP)/final/final.def \
+	$(MAKE) --no-print-directory VTS="$(V20_VTS)" floorplan-picture PICTURE_DEF=$(V20_TOP)/final/final.def \
 		PICTURE_VIEWS=$(V20_BUILD)/csched_slice/views PICTURE_OUT=$(PROJECT_DIR)/build/margin/floorplan_1ghz.png
 
 census-v12:

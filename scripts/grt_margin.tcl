@@ -1,15 +1,31 @@
 # Global routing margin of the top: overflow, crowded gcells and free tracks across the channels
 # Environment: DB, SDC, LEFS, SLOW_LIBS, FAST_LIBS, LEVEL_DIR, OUT_DIR, REROUTE, FLOW_DIR, PLATFORM_DIR
 
-proc setting {config name {default ""}} {
+# The last assignment wins, with the configurations that a file includes
+# read in place
+proc setting_in {config name} {
     set file [open $config]
     set found ""
     while {[gets $file line] >= 0} {
-        if {[regexp "^\\s*export\\s+$name\\s*\\??=\\s*(\[^#\]*)" $line -> value]} {
+        if {[regexp {^\s*include\s+(\S+)\s*$} $line -> included]} {
+            set included [string map [list {$(FLOW_DIR)} $::env(FLOW_DIR)] $included]
+            if {![file readable $included]} {
+                error "grt_margin: $config includes $included, which cannot be read"
+            }
+            set value [setting_in $included $name]
+            if {$value ne ""} {
+                set found $value
+            }
+        } elseif {[regexp "^\\s*export\\s+$name\\s*\\??=\\s*(\[^#\]*)" $line -> value]} {
             set found [string trim $value]
         }
     }
     close $file
+    return $found
+}
+
+proc setting {config name {default ""}} {
+    set found [setting_in $config $name]
     if {$found eq ""} {
         if {$default ne ""} {
             return $default
