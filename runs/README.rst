@@ -683,6 +683,48 @@ slices included. Overflow is global routing's, DRC the detailed router's count.
      - 0
      - 11,005
 
+   * - W15
+     - 63e30af (2.0)
+     - csched (2.0, at 1,000 ps)
+     - final, 1.2's outline and pins kept, second SLVT pass
+     - -164.6
+     -
+     - +0.8
+     - 1,709
+     - 0
+     - 71,407
+   * - W16
+     - edb340e (2.0)
+     - csched (2.0, at 1,000 ps)
+     - final, second repair round from the routed wires
+     - -112.2
+     -
+     - +0.8
+     - 1,148
+     - 0
+     - 71,407
+   * - B1
+     - efb96bb
+     - all of 1.0, 1.1 and 1.2
+     - final DEF and GDS rebuilt from a clean clone, equal to R3's
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R4
+     - 411fb49
+     - csched_slice_eco1 and csched_v12 (1.2)
+     - clean clone, ``make signoff`` (20 of 20 steps pass), layouts equal
+       to R3's
+     - +37.1
+     - 0.0
+     - +10.3
+     - 1,473
+     - 0
+     - 71,407
+
 Records
 -------
 
@@ -713,3 +755,5 @@ Records
   their fixes, the trials that missed, and the release run R3.
 * :doc:`g0-grade-1ghz`: release 1.2's layouts timed at 1,000 ps, the failing
   path groups and what closes each of them.
+* :doc:`w0-w16-release-2.0`: release 2.0 at 1.0 GHz, its layouts W0 to W16,
+  the sign-off runs of its slice and top, and the older releases rebuilt.

@@ -148,8 +148,50 @@ after the setup repair. It changed 766 cells in W7 and W8, when the head
 targets still sat far from their pins, and none from W11 on, because no end
 missed after the repair. Release 2.0 has no SLVT cell.
 
+Sign-off runs
+-------------
+
+SO23 signed off 2.0's slice as laid out in W12 (its layout is byte for byte
+the same in every later run): every check passes but the mutants over all
+modules, 25 of 30 caught (83.3%, against 85%), which stand in
+``signoff/pending`` because the testbench is locked. Setup +33.7 ps and hold
++9.6 ps in every mode and corner, static drop 0.131% (0.4% allowed) at 37.92
+mW, die 11,005 um2 (at most 11,150), utilization 53.96%, no SLVT, DRC 0.
+SO21 and SO22 before it were partial and failed on the slice's constant
+register and on the crossbar check in gate-level benches (design review,
+RTL table). The top's runs SO24 and SO25 stopped at the frozen check, SO26
+judged W15, and SO28 judges W16 (SO27 was stopped when the RTL under it
+changed for a trial).
+
+The census of W16 (``make census-1ghz``) counts 37,235 placed cells at the
+top (1.2: 29,533): 9,766 logic, 5,456 flops and latches, 16,667 repeaters,
+4,739 hold buffers and 607 clock cells. Of the hold buffers 2,982 sit on
+scan paths, 748 on the suspend inputs and 666 between the launch queue's
+BIST copies and their SRAMs. ``make grt-margin-1ghz`` routes W16's first
+global route again with 1,148 edges over capacity, the north and south
+channels without a free track at their tightest cuts, and 2 free tracks
+across the channel between slices 1 and 2.
+
+Older releases
+--------------
+
+Release 2.0 changes no file that 1.x reads but through settings whose
+defaults keep 1.x. R4, a clean clone at 411fb49 (after the core period
+became a setting of the constraints), ran ``make signoff-1.2`` as it was
+then ``make signoff``: 20 of 20 steps pass, ``SIGNOFF PASS`` for
+``csched_slice_eco1`` and ``csched_v12`` (setup +37.1 ps, hold +10.3 ps at
+the top, as R3), and 1.0's, 1.1's and 1.2's final DEF and GDS byte for byte
+equal to R3's. B1, a clean clone at efb96bb (after 1.2's copies of 1.0's
+layout scripts became one version), rebuilt the same ten files byte for byte
+equal to R3's again. The commits after efb96bb add settings that 1.x leaves
+unset (the top's core width, a second SLVT pass and a second repair round on
+the routed top) and were not rebuilt.
+
 Not run
 -------
 
-The runs before W12 were not signed off. W4 was stopped in global routing
-when the SLVT cells' settings changed under it.
+The layouts before W12 were not signed off. W4 was stopped in global
+routing when the SLVT cells' settings changed under it. ``make signoff``,
+``make release`` and ``make handoff`` were not run for release 2.0 from a
+clean checkout; no bump phase of 2.0 was measured, and the project's flat
+timing check fails on W16 as the table above shows.
