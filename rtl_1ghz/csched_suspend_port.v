@@ -148,13 +148,23 @@ module csched_suspend_port #(
     // that entry is written again at the earliest on the next edge, so the
     // entry itself drives the data bus then. A register of its own there was
     // drawn to the middle of the strip, away from the entries.
+    // The entry select is kept in eight copies, one for each group of
+    // 19 bits, so that its fanout adds no buffer tree ahead of the buses'
+    // long wires (run W16: 180 ps of tree on a path 112 ps short).
     reg         sent_q;
-    reg         sent_entry_q;
-    wire [148:0] sent_record = sent_entry_q ? entry1_q : entry0_q;
+    reg  [7:0]  sent_entry_q;
+    wire [148:0] sent_record;
 
     always @(posedge clk) begin
-        sent_entry_q <= read_q;
+        sent_entry_q <= {8{read_q}};
     end
+
+    genvar bit_index;
+    generate
+        for (bit_index = 0; bit_index < 149; bit_index = bit_index + 1) begin : g_sent
+            assign sent_record[bit_index] = sent_entry_q[bit_index / 19] ? entry1_q[bit_index] : entry0_q[bit_index];
+        end
+    endgenerate
 
     // events, registered next to the pins
     reg accepted_q;
