@@ -16,6 +16,11 @@ repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -verbose
 if {[info exists ::env(SLVT_SWAP_TCL)]} {
     source $::env(SLVT_SWAP_TCL)
 }
+# Faster cells can take hold below its margin again (run W17: -0.7 ps on a
+# scan path), so hold is repaired once more at the ends that miss it.
+unset_dont_use $::env(HOLD_CELLS)
+source $::env(ROUTE_HOLD_TCL)
+set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 
 set second_touched 0
