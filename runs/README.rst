@@ -703,6 +703,17 @@ slices included. Overflow is global routing's, DRC the detailed router's count.
      - 1,148
      - 0
      - 71,407
+   * - W18
+     - 4cac6eb (2.0)
+     - csched_slice and csched (2.0, at 1,000 ps)
+     - final, data bus select in eight copies, hold repaired in the second
+       round; flat timing with four slices
+     - +26.6
+     - 0.0
+     - +9.6
+     -
+     - 0
+     - 71,407
    * - B1
      - efb96bb
      - all of 1.0, 1.1 and 1.2
@@ -755,5 +766,5 @@ Records
   their fixes, the trials that missed, and the release run R3.
 * :doc:`g0-grade-1ghz`: release 1.2's layouts timed at 1,000 ps, the failing
   path groups and what closes each of them.
-* :doc:`w0-w16-release-2.0`: release 2.0 at 1.0 GHz, its layouts W0 to W16,
+* :doc:`w0-w18-release-2.0`: release 2.0 at 1.0 GHz, its layouts W0 to W16,
   the sign-off runs of its slice and top, and the older releases rebuilt.

@@ -1,4 +1,4 @@
-W0 to W16: release 2.0 at 1.0 GHz
+W0 to W18: release 2.0 at 1.0 GHz
 ==================================
 
 Release 2.0 is laid out from its own RTL (release 1.1's with the modules in
@@ -82,6 +82,33 @@ run G0.
      - 1,709
      - +37.2 / +13.7 (no SLVT)
      - flat: top +11.0 / +9.6 ps, slice +30.4 / +9.6 ps
+   * - W14
+     - 1.2's outline (core width) and every signal pin where 1.2 has it
+     - 1,709
+     - -164.6 / +0.8 (490 cells to SLVT)
+     - a net through the north channel detoured over 215 um
+   * - W15
+     - a second SLVT swap after the hold repair
+     - 1,709
+     - -164.6 / +0.8
+     - no cell qualified: the detour shows only after the re-route
+   * - W16
+     - a second repair round from the routed wires
+     - 1,148
+     - -111.3 / +0.8
+     - flat: -112.2 ps at ten ends, the select register's buffer tree (180
+       ps) ahead of the long data buses
+   * - W17
+     - the data bus select in eight copies
+     - not recounted
+     - +26.0 / -0.7
+     - flat: setup +5.2 ps, hold -0.7 ps on one scan path after the second
+       round's SLVT swap
+   * - W18
+     - hold repaired again in the second round
+     - not recounted
+     - +26.0 / +20.0
+     - flat: top +26.6 / +9.6 ps, slice +30.4 / +9.6 ps, no end failing
 
 Causes and fixes
 ----------------
@@ -138,7 +165,13 @@ re-route after the hold repair took a net between two buffers 37 um apart
 over 215 um through the north channel above port 2, where the pins now sit
 17 um from the slices below them. W15 swapped to SLVT again after the hold
 repair, which changed no cell, since the detour only shows after that
-re-route.
+re-route. W16 repaired once more from the routed wires and reached -112.2 ps
+flat. Its worst path showed the rest of the cause: the one register that
+selects which entry drives a port's data bus fed 149 multiplexers through a
+buffer tree of 180 ps, ahead of the 274 um to the far slice. With that
+select in eight copies (W17) setup met, and a scan path's hold fell to -0.7
+ps after the second round's SLVT swap; the second round now repairs hold
+again, and W18 met timing flat in every mode and corner.
 
 SLVT
 ----
@@ -159,11 +192,12 @@ modules, 25 of 30 caught (83.3%, against 85%), which stand in
 mW, die 11,005 um2 (at most 11,150), utilization 53.96%, no SLVT, DRC 0.
 SO21 and SO22 before it were partial and failed on the slice's constant
 register and on the crossbar check in gate-level benches (design review,
-RTL table). The top's runs SO24 and SO25 stopped at the frozen check, SO26
-judged W15, and SO28 judges W16 (SO27 was stopped when the RTL under it
-changed for a trial).
+RTL table). The top's runs SO24 and SO25 stopped at the frozen check. SO26 judged
+W15 and failed slack; SO27 and SO28 on W16 were stopped, SO27 when the RTL
+under it changed for a trial and SO28 once W18 had met timing. SO29 judges
+W18.
 
-The census of W16 (``make census-1ghz``) counts 37,235 placed cells at the
+The census of W16 (``make census-1ghz``; W18 was not counted) counts 37,235 placed cells at the
 top (1.2: 29,533): 9,766 logic, 5,456 flops and latches, 16,667 repeaters,
 4,739 hold buffers and 607 clock cells. Of the hold buffers 2,982 sit on
 scan paths, 748 on the suspend inputs and 666 between the launch queue's
