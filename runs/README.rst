@@ -704,7 +704,7 @@ slices included. Overflow is global routing's, DRC the detailed router's count.
      - 0
      - 71,407
    * - W18
-     - 4cac6eb (2.0)
+     - 4874181 (2.0)
      - csched_slice and csched (2.0, at 1,000 ps)
      - final, data bus select in eight copies, hold repaired in the second
        round; flat timing with four slices
