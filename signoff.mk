@@ -158,11 +158,14 @@ targets-v12:
 		--flat build/checks/flat_timing --out $(SIGNOFF_DIR)/targets-v12.txt
 
 # $(call signoff_all,summary file,steps,variables of the checks)
+# check-pins-1.2 reads release 1.2's routed top in 1.2's own build, so it
+# takes none of the checks' variables, which would point 1.2's synthesis at
+# release 2.0's RTL.
 define signoff_all
 @mkdir -p $(SIGNOFF_DIR)
 @rm -f $(1)
 @for step in $(2); do \
-	case $$step in check-*) vars="$(3)";; *) vars="";; esac; \
+	case $$step in check-pins-*) vars="";; check-*) vars="$(3)";; *) vars="";; esac; \
 	if eval $(MAKE) --no-print-directory $$step $$vars > $(SIGNOFF_DIR)/$$step.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
 	echo "$$verdict $$step" | tee -a $(1); \
 done
