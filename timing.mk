@@ -61,3 +61,9 @@ check-flat-timing:
 
 	[ $$(wc -l < $(FLAT_DIR)/sessions.txt) -eq $(words $(FLAT_SESSIONS)) ]
 	[ $$(awk '$$2 != 0' $(FLAT_DIR)/sessions.txt | wc -l) -eq 0 ]
+# A cell that no library models becomes an empty box and leaves its paths
+# out, so one is a failure (release 2.0's SLVT cells, read without their
+# libraries, had passed this way)
+	@cd $(FLAT_DIR) && if grep -l 'STA-0198' $(addsuffix .log,$(FLAT_SESSIONS)); then \
+	grep -h 'STA-0198' $(addsuffix .log,$(FLAT_SESSIONS)) | sort -u | head -5; \
+	echo "FLAT FAIL: cells without a library model in the sessions above"; exit 1; fi

@@ -117,6 +117,10 @@ $(V20_FROZEN_START): $(V12)/final/final.def
 	[ $$(diff $< $@.new | grep -c '^<') -eq 4 ]
 	mv $@.new $@
 
+# The frozen check of the top's sign-off reads it. (signoff.mk is read
+# before this file, so the rule is here.)
+signoff-top-1ghz: $(V20_FROZEN_START)
+
 # 1.2's pins as release 2.0's layout reads them (flow/csched_1ghz/pins_1.2.txt,
 # committed so that 2.0 builds without 1.2): make pins-1.2 writes the file
 # again from 1.2's routed top, and check-pins-1.2 fails if it differs.

@@ -77,10 +77,12 @@ def macro_allowances(path):
 def slice_report(report, signoff_dir):
     """The slice's own sign-off report, which the top's report names as a level."""
     items = report.get("checks", {}).get("levels", {}).get("items", [])
-    paths = [re.match(r"(\S+/report\.json) says PASS", item.get("text", "")) for item in items
+    # OPEN: every check of the slice passed but those on its pending list,
+    # whose figures (power among them) the report still holds
+    paths = [re.match(r"(\S+/report\.json) says (?:PASS|OPEN)", item.get("text", "")) for item in items
              if item.get("name") == "csched_slice"]
     if len(paths) != 1 or paths[0] is None:
-        raise CensusError("the top's report names no passing csched_slice level")
+        raise CensusError("the top's report names no csched_slice level that passed or is open")
     relative = paths[0].group(1)
     if not relative.startswith("build/"):
         raise CensusError(f"the slice's report {relative} is not under build/")
