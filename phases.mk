@@ -44,3 +44,31 @@ bump-phases:
 		--limit $(PHASE_LIMIT) $(if $(filter 1,$(PHASE_ALLOW_MISS)),--allow-miss) \
 		--out $(PHASE_DIR)/phases.rst | tee $(PHASE_DIR)/verdict.txt; \
 	[ $${PIPESTATUS[0]} -eq 0 ]
+
+# Grid trial on release 2.0's routed top: make ir-trial-1ghz IR_TRIAL=NAME
+# IR_TRIAL_GRID="SRAM_STRAP_WIDTH=0.864 ...". The grid scripts build the
+# grid again under the settings, with the signal wires left as they are, and
+# the sign-off's IR check alone judges the result at the judged bump phase.
+# It ranks grids before a layout; it is not a layout.
+IR_TRIAL ?= base
+IR_TRIAL_GRID ?=
+IR_TRIAL_DIR = $(PROJECT_DIR)/build/ir_trials/$(IR_TRIAL)
+IR_TRIAL_ODB ?= $(PROJECT_DIR)/build/flow_1ghz/csched_1ghz/orfs/results/asap7/csched/base/6_final.odb
+
+.PHONY: ir-trial-1ghz
+ir-trial-1ghz:
+	[ -f $(IR_TRIAL_ODB) ] || { echo "ir-trial: no $(IR_TRIAL_ODB)"; exit 1; }
+	rm -rf $(IR_TRIAL_DIR)
+	mkdir -p $(IR_TRIAL_DIR)
+	cd $(IR_TRIAL_DIR) && env $(IR_TRIAL_GRID) ODB=$(IR_TRIAL_ODB) OUT=trial.def OBJECTS_DIR=. \
+		$(call run_layout_script,$(FLOW_DIR)/csched/ir_regrid.tcl,regrid.log)
+	sed 's#^def = .*#def = "$(patsubst $(PROJECT_DIR)/%,%,$(IR_TRIAL_DIR))/trial.def"#' signoff/csched_1ghz.toml \
+		> $(IR_TRIAL_DIR)/csched_1ghz_$(IR_TRIAL).toml
+	[ $$(diff signoff/csched_1ghz.toml $(IR_TRIAL_DIR)/csched_1ghz_$(IR_TRIAL).toml | grep -c '^>') -eq 1 ]
+	signoff run $(IR_TRIAL_DIR)/csched_1ghz_$(IR_TRIAL).toml --only ir -v -j 1 --out $(IR_TRIAL_DIR)/run \
+		> $(IR_TRIAL_DIR)/run.log 2>&1; \
+	grep -E '^(PASS|FAIL) +ir ' $(IR_TRIAL_DIR)/run.log > /dev/null || { tail -5 $(IR_TRIAL_DIR)/run.log; exit 1; }
+	{ echo "grid trial $(IR_TRIAL): $(or $(IR_TRIAL_GRID),release 1.x's straps)"; \
+	grep -E '^(PASS|FAIL|ERROR) +ir |drop/' $(IR_TRIAL_DIR)/run.log; } | tee $(IR_TRIAL_DIR)/result.txt
+# Both nets judged, passed or failed; an error (a net in pieces) fails the trial
+	[ $$(grep -cE '^ +(pass|fail) drop/V(DD|SS):' $(IR_TRIAL_DIR)/result.txt) -eq 2 ]

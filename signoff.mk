@@ -114,9 +114,12 @@ grt-margin-1ghz:
 	$(MAKE) --no-print-directory VTS="$(V20_VTS)" grt-margin MARGIN_NAME=1ghz MARGIN_DB=$(V20_TOP)/orfs/results/asap7/csched/base/4_cts.odb \
 		MARGIN_LEVEL_DIR=flow/csched_1ghz MARGIN_VIEWS=$(V20_BUILD)/csched_slice/views
 
+# At every phase the top's drop stays within 2.4% at workload power, the
+# requirement's 3% at 1.25 times; the slice's own drop, which adds where a
+# slice's cells see both, is not in the table
 bump-phases-1ghz:
 	$(MAKE) --no-print-directory VTS="$(V20_VTS)" bump-phases PHASE_CONFIG=signoff/csched_1ghz.toml \
-		PHASE_JOBS=$(SIGNOFF_PHASE_JOBS)
+		PHASE_JOBS=$(SIGNOFF_PHASE_JOBS) PHASE_LIMIT=2.4
 
 floorplan-picture-1ghz:
 	$(MAKE) --no-print-directory VTS="$(V20_VTS)" floorplan-picture PICTURE_DEF=$(V20_TOP)/final/final.def \

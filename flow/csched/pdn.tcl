@@ -13,6 +13,12 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [expr {double([$die dx]) / $dbu}]
+# Strap widths and spacings that release 2.0's grid trials set (make
+# ir-trial-1ghz); unset, they are release 1.x's
+proc grid_setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    return $default
+}
 set die_height [expr {double([$die dy]) / $dbu}]
 set core_left [expr {double([$core xMin]) / $dbu}]
 
@@ -45,8 +51,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offs
 # M6 and M7 are the only signal layers over the slices. At 10.8 um their
 # straps left the slices' pins 2.3% below the bumps, so they stand 5.4 um
 # apart, which the routes over the slices can spare.
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.08
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.16
+set core_width [grid_setting CORE_STRAP_WIDTH 0.288]
+set core_spacing [grid_setting CORE_STRAP_SPACING 0.096]
+add_pdn_stripe -grid core -layer M6 -width $core_width -spacing $core_spacing -pitch 5.4 -offset 1.08
+add_pdn_stripe -grid core -layer M7 -width $core_width -spacing $core_spacing -pitch 5.4 -offset 2.16
 # West region: a second set of M6 and M7 straps, as wide as the SRAM
 # grid's, between the core's. At the package's worst bump phase the launch
 # queue's drop was nine tenths lateral, in the M8 and M9 mesh from bumps
@@ -54,10 +62,11 @@ add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # The M7 straps stop at the region's east edge, and the M6 straps are cut
 # back to it once the grid is built (pdn_west.tcl).
 set west_right [dict get [strip_places] west_right]
-set west_width 0.576
+set west_width [grid_setting WEST_STRAP_WIDTH 0.576]
+set west_spacing [grid_setting WEST_STRAP_SPACING $west_width]
 set west_straps [expr {int(floor(($west_right - $core_left - 4.86 - 2 * $west_width - $west_width) / 5.4)) + 1}]
-add_pdn_stripe -grid core -layer M6 -width $west_width -spacing $west_width -pitch 5.4 -offset 3.78
-add_pdn_stripe -grid core -layer M7 -width $west_width -spacing $west_width -pitch 5.4 -offset 4.86 \
+add_pdn_stripe -grid core -layer M6 -width $west_width -spacing $west_spacing -pitch 5.4 -offset 3.78
+add_pdn_stripe -grid core -layer M7 -width $west_width -spacing $west_spacing -pitch 5.4 -offset 4.86 \
     -number_of_straps $west_straps
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing \
     -pitch $mesh_pitch -offset $mesh_offset
@@ -88,8 +97,10 @@ add_pdn_connect -grid srams -layers {M5 M6}
 
 # The launch queue's columns dropped 54 mV with only the core grid's M6 and
 # M7 above them, so they get wide straps of their own on both layers.
-add_pdn_stripe -grid srams -layer M6 -width 0.576 -spacing 0.576 -pitch 2.7 -offset 1.08
-add_pdn_stripe -grid srams -layer M7 -width 0.576 -spacing 0.576 -pitch 2.7 -offset 1.08
+set sram_width [grid_setting SRAM_STRAP_WIDTH 0.576]
+set sram_spacing [grid_setting SRAM_STRAP_SPACING 0.576]
+add_pdn_stripe -grid srams -layer M6 -width $sram_width -spacing $sram_spacing -pitch 2.7 -offset 1.08
+add_pdn_stripe -grid srams -layer M7 -width $sram_width -spacing $sram_spacing -pitch 2.7 -offset 1.08
 add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid srams -layers {M7 M8}
 

@@ -5,7 +5,9 @@ source $::env(FLOW_DIR)/csched/strip.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set west_right [expr {round([dict get [strip_places] west_right] * $dbu)}]
-set west_width [expr {round(0.576 * $dbu)}]
+set west_width 0.576
+if {[info exists ::env(WEST_STRAP_WIDTH)] && $::env(WEST_STRAP_WIDTH) ne ""} { set west_width $::env(WEST_STRAP_WIDTH) }
+set west_width [expr {round($west_width * $dbu)}]
 
 set trimmed 0
 set removed_vias 0
