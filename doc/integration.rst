@@ -571,9 +571,13 @@ part. What stays, and what the GPU's integration must take from 2.0:
        850 MHz part); the slice is a new layout, 119.9 x 91.8 um, and the
        top's west region is 129.2 um wide (1.2: 146.4 um)
    * - Power and drop
-     - higher than 1.2's at the faster clock; the slice draws 37.92 mW at
-       full rate with a static drop of 0.131% (run SO23); the top's figures
-       stand in the run record
+     - higher than 1.2's at the faster clock: the top with its four slices
+       draws 291.62 mW at workload power (1.2: 240.82 mW), the slice 37.92
+       mW with a static drop of 0.131% (runs SO31 and SO23). The top's
+       static drop at the judged bump phase is 2.293%, over its 2.0% share,
+       and at the 32 phases of the package's array it ranges up to 3.21%,
+       16 phases within 2.4% (run R5). Release 2.0's grid is not yet fit
+       for the package at 1.0 GHz; this is open (see the README).
 
 What was not run, and estimates
 -------------------------------

@@ -1285,4 +1285,9 @@ layout at 1.0 GHz activity, then judged for more straps over the launch queue
 stacks and for stacks moved east, each at global route in the same run. If
 three such attempts leave a phase above 2.4%, the item stays open with its
 best figure, and the integration notes give the phases that meet it, as for
-release 1.2.
+release 1.2. As laid out (W18), release 2.0 keeps 1.2's grid and west region
+unchanged, since the estimate was not made before the layouts. Its drop at
+the judged phase reads 2.293% against 2.0%, and 3.21% at the worst of the 32
+phases (run R5). Three strap trials on the routed top, each judged by the
+IR check alone (Q1 to Q3), reached 2.007% at best at the judged phase;
+moving the stacks was not tried. The item is open.

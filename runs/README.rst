@@ -736,6 +736,62 @@ slices included. Overflow is global routing's, DRC the detailed router's count.
      - 0
      - 71,407
 
+   * - SO30
+     - f4e420e (2.0)
+     - csched_slice_1ghz
+     - whole sign-off in R5, a clean ``make signoff`` (mutants miss,
+       pending)
+     - +33.7
+     - 0.0
+     - +9.6
+     -
+     - 0
+     - 11,005
+   * - SO31
+     - f4e420e (2.0)
+     - csched_1ghz (W18)
+     - whole sign-off in R5 (fails: frozen start missing, static drop
+       2.29%, port skew 56.1 ps, no record row)
+     - +25.4
+     - 0.0
+     - +5.7
+     -
+     - 0
+     - 71,407
+   * - Q0 to Q3
+     - f4e420e (2.0)
+     - csched_1ghz (W18)
+     - grid trials, IR check alone: 2.293% with 1.2's straps, 2.007% at
+       best
+     -
+     -
+     -
+     -
+     -
+     -
+   * - W28
+     - f4e420e (2.0)
+     - csched_1ghz
+     - final, late leaves fed from higher nets (trial, taken out); flat
+       timing with four slices
+     - +34.8
+     - 0.0
+     - +0.1
+     -
+     -
+     - 71,407
+   * - SO32
+     - 296fe2d (2.0)
+     - csched_1ghz (W18)
+     - whole sign-off with ``--record`` (open: static drop, port skew,
+       control mutants, all pending)
+     - +25.4
+     - 0.0
+     - +5.7
+     -
+     - 0
+     - 71,407
+
 Records
 -------
 
@@ -768,3 +824,6 @@ Records
   path groups and what closes each of them.
 * :doc:`w0-w18-release-2.0`: release 2.0 at 1.0 GHz, its layouts W0 to W16,
   the sign-off runs of its slice and top, and the older releases rebuilt.
+* :doc:`r5-so32-release-2.0-signoff`: release 2.0 through ``make signoff``
+  from an empty ``build/`` (R5), the fixes it called for, the grid trials
+  and the port-register trials, and the top's sign-off SO32.

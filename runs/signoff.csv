@@ -25,6 +25,32 @@ csched,setup_slack_ns,0.031095
 csched,synth_cells,12193
 csched,timed_endpoints,49973
 csched,wire_length_um,988631
+csched_1ghz,bench_beats_per_full_wave,8
+csched_1ghz,bench_cycles,8324
+csched_1ghz,bench_launch_lanes_per_cycle,4
+csched_1ghz,bench_random_lanes_per_cycle,2.6547
+csched_1ghz,bench_random_mean_wave_size,22.2405
+csched_1ghz,bench_random_records_per_cycle,2.6182
+csched_1ghz,bench_skew_id_records_per_cycle,1.1703
+csched_1ghz,bench_skew_slice_records_per_cycle,1.0272
+csched_1ghz,bench_starved_wave_latency_cycles,241
+csched_1ghz,bench_storage_full_records_held,2174
+csched_1ghz,bench_suspend_records_per_cycle,4
+csched_1ghz,bench_workload_window_end_ns,6527.42
+csched_1ghz,bench_workload_window_start_ns,3534.42
+csched_1ghz,cell_area_um2,5377.29
+csched_1ghz,core_area_um2,71217.1
+csched_1ghz,die_area_um2,71407.5
+csched_1ghz,excepted_endpoints,1180
+csched_1ghz,exceptions,11
+csched_1ghz,hold_slack_ns,0.005703
+csched_1ghz,max_delays_ns,21
+csched_1ghz,period_ns,1
+csched_1ghz,power_mw,291.623
+csched_1ghz,setup_slack_ns,0.025418
+csched_1ghz,synth_cells,13546
+csched_1ghz,timed_endpoints,66639
+csched_1ghz,wire_length_um,1.03876e+06
 csched_eco1,bench_beats_per_full_wave,8
 csched_eco1,bench_cycles,7994
 csched_eco1,bench_launch_lanes_per_cycle,4

@@ -178,8 +178,10 @@ SLVT
 
 The swap script (``flow/csched_1ghz/slvt_swap.tcl``) runs on the routed top
 after the setup repair. It changed 766 cells in W7 and W8, when the head
-targets still sat far from their pins, and none from W11 on, because no end
-missed after the repair. Release 2.0 has no SLVT cell.
+targets still sat far from their pins, and none from W11 to W16, because no
+end missed after the repair. The swap of the second repair round (W17, W18)
+took 318 of the top's 35,497 cells to SLVT (0.9%; R5's SLVT check); the
+slice has none.
 
 Sign-off runs
 -------------
@@ -194,8 +196,9 @@ SO21 and SO22 before it were partial and failed on the slice's constant
 register and on the crossbar check in gate-level benches (design review,
 RTL table). The top's runs SO24 and SO25 stopped at the frozen check. SO26 judged
 W15 and failed slack; SO27 and SO28 on W16 were stopped, SO27 when the RTL
-under it changed for a trial and SO28 once W18 had met timing. SO29 judges
-W18.
+under it changed for a trial and SO28 once W18 had met timing. SO29 judged
+W18, and its results were lost with the machine that ran it; R5 and SO32
+judged W18 again (record of R5 to SO32).
 
 The census of W16 (``make census-1ghz``; W18 was not counted) counts 37,235 placed cells at the
 top (1.2: 29,533): 9,766 logic, 5,456 flops and latches, 16,667 repeaters,
