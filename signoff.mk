@@ -50,7 +50,7 @@ V12_CHECK_VARS = 'LATENCY_SOURCES=$(ECO_SOURCES)' 'RESET_SOURCES=$(ECO_SOURCES)'
 # checks that read layouts by level run in 2.0's build folder.
 V20_SOURCES = $(addprefix $(V20_SRC)/,$(sort $(wildcard rtl/*.v) $(patsubst rtl_1ghz/%,rtl/%,$(wildcard rtl_1ghz/*.v)))) \
 	$(wildcard $(PROJECT_DIR)/models/*.v)
-V20_CHECK_VARS = 'VTS=$(V20_VTS)' BUILD=$(V20_BUILD) RTL_ROOT=$(patsubst $(PROJECT_DIR)/%,%,$(V20_SRC))/rtl CSCHED_PERIOD=1000 FLOORPLAN_TOP=csched_1ghz \
+V20_CHECK_VARS = 'VTS=$(V20_VTS)' 'DONT_USE=$(V20_DONT_USE)' BUILD=$(V20_BUILD) RTL_ROOT=$(patsubst $(PROJECT_DIR)/%,%,$(V20_SRC))/rtl CSCHED_PERIOD=1000 FLOORPLAN_TOP=csched_1ghz \
 	'LATENCY_SOURCES=$(V20_SOURCES)' 'RESET_SOURCES=$(V20_SOURCES)' \
 	SCAN_NETLIST=$(V20_BUILD)/csched_slice/final/final.v SCAN_MACROS_IDLE=1 \
 	SCAN_TOP_NETLIST=$(V20_TOP)/final/final.v SCAN_TOP_SLICE_NETLIST=$(V20_BUILD)/csched_slice/final/final.v \

@@ -87,7 +87,12 @@ hold +9.6 ps, static drop within its 0.4%, 37.92 mW, die 11,005 um2.
 Static drop
 -----------
 
-The drop grew with the power. Release 1.2's top read 1.89% at 240.82 mW
+The drop grew with the power. By class (``make power-classes-1ghz`` on
+SO32), the top's 291.62 mW are the four slices' 151.66 mW (52%), the
+SRAMs' Liberty power 70.34 mW and their allowance 30.55 mW (35% together,
+nearly all of it in the launch queue's twelve register files), repeaters
+26.02 mW, flops 5.95 mW, the clock tree 4.01 mW, logic 2.52 mW and hold
+buffers 0.57 mW. Release 1.2's top read 1.89% at 240.82 mW
 (R3); 2.0's reads 2.29% at 291.62 mW, 1.21 times both, on the same grid. The
 worst points are the launch queue's twelve register files in the west
 region, about 5.6 mW each in the sign-off's power report, and the slices'
@@ -192,7 +197,14 @@ SO32: the top's record
 ----------------------
 
 SO32 signed off W18's top again, with ``--record``, at 296fe2d with the
-pending rows of this record.
+pending rows of this record. ``make checks-1ghz`` then ran the project's
+checks on W18 with the fixes of 6ea776c: scan, reset, latency, flat timing
+(+26.6 ps and +9.6 ps), SLVT share, shift power of the slice (18.74 mW
+against 37.92 mW) and of the top with four slices (108.50 mW against
+291.62 mW, which passes now) pass. The floorplan check failed there: with
+2.0's cell list but release 1.x's list of barred cells, make built the
+slice's synthesis again with SLVT cells that the floorplan could not load.
+The checks now get 2.0's barred cells too, and the floorplan check passes.
 
 ::
 
