@@ -227,6 +227,8 @@ CI and the older releases
 
 CI8, a clean clone at d201bfb with ``.ci/run`` and an empty ``HOME``, gave
 9 passed, 0 failed. CI on a clean checkout at f4e420e passed in 2,055 s.
+CI9, a clean clone at f0b6d15 run the same way, gave 9 passed, 0 failed
+(slice checks 385 s, top checks 739 s, early top 205 s).
 
 1.0's and 1.2's tops were laid out again with 296fe2d's grid scripts (and
 with the port-register trials' form of the tree step, which 1.x does not
