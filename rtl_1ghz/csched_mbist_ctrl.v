@@ -183,14 +183,27 @@ module csched_mbist_ctrl (
             done_q <= 1'b0;
             fail_q <= 1'b0;
             refused_q <= 1'b0;
-        end else if (check_q) begin
-            refused_q <= 1'b1;
-        end else if (finish) begin
-            busy_q <= 1'b0;
-            done_q <= 1'b1;
-            fail_q <= unit_fail;
-            fail_addr_q <= unit_fail ? unit_fail_addr : 8'd0;
+        end else begin
+            if (check_q)
+                refused_q <= 1'b1;
+            if (finish) begin
+                busy_q <= 1'b0;
+                done_q <= 1'b1;
+                fail_q <= unit_fail;
+                fail_addr_q <= unit_fail ? unit_fail_addr : 8'd0;
+            end
         end
+    end
+
+    // The TAP takes fail and the address as held data once it sees done, so
+    // done goes out a cycle after them and falls with them.
+    reg done_out_q;
+
+    always @(posedge clk) begin
+        if (!core_rst_n)
+            done_out_q <= 1'b0;
+        else
+            done_out_q <= done_q & ~accept;
     end
 
     // Read data of the top's macros, registered before the compare. With the
@@ -228,7 +241,7 @@ module csched_mbist_ctrl (
 
     assign start_ack = start_seen;
     assign busy = busy_q;
-    assign done = done_q;
+    assign done = done_out_q;
     assign fail = fail_q;
     assign refused = refused_q;
     assign fail_addr = fail_addr_q;

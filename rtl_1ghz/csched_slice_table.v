@@ -97,8 +97,6 @@ module csched_slice_table #(
     wire [IDS-1:0]    old;
     wire [IDS-1:0]    flush_mask;
     reg  [4:0]        scan_id;
-    reg               aged_valid_q;
-    reg  [4:0]        aged_id_q;
     reg               fullest_valid_q;
     reg  [4:0]        fullest_id_q;
     reg               flush_any_q;
@@ -258,37 +256,135 @@ module csched_slice_table #(
         end
     endgenerate
 
-    // Over-age candidate. An older list found by the scan replaces it, so the
-    // oldest over-age list goes first. Its age is counted here as the scan
-    // reads it, one cycle behind, and stops at 2^15 as old lists all rank equal.
-    reg  [15:0] aged_age;
+    // Over-age candidates. Three slots hold the oldest lists that the scan has
+    // found over age, oldest first, and the first is offered while it is over
+    // the limit in force. A list found by the scan goes in behind the slots
+    // that are older, and the youngest drops out when the slots are full.
+    // Ages are counted as the scan reads them, one cycle behind, and stop at
+    // 2^15 as old lists all rank equal.
+    localparam SLOTS = 3;
+    localparam [5:0] ROUND = IDS + 2;
 
-    wire aged_reset = (take_valid & (take_id == aged_id_q)) | (close_valid & (commit_id == aged_id_q));
-    wire check_found = check_ready & ~check_reset & check_aged & ~check_full;
-    wire check_older = ~aged_valid_q | aged_reset | greater16(check_age, aged_age);
-    wire aged_load = check_found & check_older;
+    reg  [SLOTS-1:0]    slot_valid;
+    reg  [5*SLOTS-1:0]  slot_id;
+    reg  [16*SLOTS-1:0] slot_age;
+    reg  [SLOTS-1:0]    slot_over;
+    reg  [SLOTS-1:0]    slot_gone;
+    reg  [SLOTS-1:0]    slot_ahead;
+    reg  [16*SLOTS-1:0] slot_age_next;
+    reg  [SLOTS-1:0]    slot_over_next;
+    reg                 check_listed;
+    integer             slot;
 
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            aged_valid_q <= 1'b0;
-            aged_id_q <= 5'd0;
-        end else if (aged_load) begin
-            aged_valid_q <= 1'b1;
-            aged_id_q <= check_id;
-        end else if (aged_reset) begin
-            aged_valid_q <= 1'b0;
+    always @(*) begin
+        check_listed = 1'b0;
+        for (slot = 0; slot < SLOTS; slot = slot + 1) begin
+            slot_gone[slot] = slot_valid[slot] &
+                              ((take_valid & (take_id == slot_id[5 * slot +: 5])) |
+                               (close_valid & (commit_id == slot_id[5 * slot +: 5])));
+            slot_ahead[slot] = ~greater16(check_age, slot_age[16 * slot +: 16]);
+            slot_age_next[16 * slot +: 16] = slot_age[16 * slot + 15] ? slot_age[16 * slot +: 16] :
+                                             sum16(slot_age[16 * slot +: 16], 16'd0, 1'b1);
+            slot_over_next[slot] = slot_age_next[16 * slot + 15] |
+                                   greater16(slot_age_next[16 * slot +: 16], {1'b0, cfg_age_limit});
+            check_listed = check_listed | (slot_valid[slot] & (slot_id[5 * slot +: 5] == check_id));
+        end
+    end
+
+    wire        check_insert = check_ready & ~check_reset & check_aged & ~check_full & ~check_listed;
+    wire [15:0] check_age_next = check_age[15] ? check_age : sum16(check_age, 16'd0, 1'b1);
+
+    // kept slots older than the checked list, the checked list, then the rest
+    reg [SLOTS-1:0]    merge_valid;
+    reg [5*SLOTS-1:0]  merge_id;
+    reg [16*SLOTS-1:0] merge_age;
+    reg [SLOTS-1:0]    merge_over;
+    integer            fill;
+
+    always @(*) begin
+        merge_valid = {SLOTS{1'b0}};
+        merge_id = {5 * SLOTS{1'b0}};
+        merge_age = {16 * SLOTS{1'b0}};
+        merge_over = {SLOTS{1'b0}};
+        fill = 0;
+        for (slot = 0; slot < SLOTS; slot = slot + 1) begin
+            if (slot_valid[slot] & ~slot_gone[slot] & (slot_ahead[slot] | ~check_insert) & (fill < SLOTS)) begin
+                merge_valid[fill] = 1'b1;
+                merge_id[5 * fill +: 5] = slot_id[5 * slot +: 5];
+                merge_age[16 * fill +: 16] = slot_age_next[16 * slot +: 16];
+                merge_over[fill] = slot_over_next[slot];
+                fill = fill + 1;
+            end
+        end
+        if (check_insert & (fill < SLOTS)) begin
+            merge_valid[fill] = 1'b1;
+            merge_id[5 * fill +: 5] = check_id;
+            merge_age[16 * fill +: 16] = check_age_next;
+            merge_over[fill] = 1'b1;
+            fill = fill + 1;
+        end
+        for (slot = 0; slot < SLOTS; slot = slot + 1) begin
+            if (slot_valid[slot] & ~slot_gone[slot] & ~slot_ahead[slot] & check_insert & (fill < SLOTS)) begin
+                merge_valid[fill] = 1'b1;
+                merge_id[5 * fill +: 5] = slot_id[5 * slot +: 5];
+                merge_age[16 * fill +: 16] = slot_age_next[16 * slot +: 16];
+                merge_over[fill] = slot_over_next[slot];
+                fill = fill + 1;
+            end
         end
     end
 
     always @(posedge clk) begin
-        if (aged_load)
-            aged_age <= check_age[15] ? check_age : sum16(check_age, 16'd0, 1'b1);
-        else if (~aged_age[15])
-            aged_age <= sum16(aged_age, 16'd0, 1'b1);
+        if (!rst_n) begin
+            slot_valid <= {SLOTS{1'b0}};
+            slot_id <= {5 * SLOTS{1'b0}};
+            slot_over <= {SLOTS{1'b0}};
+        end else begin
+            slot_valid <= merge_valid;
+            slot_id <= merge_id;
+            slot_over <= merge_over;
+        end
     end
 
-    assign aged_valid = aged_valid_q;
-    assign aged_id = aged_id_q;
+    always @(posedge clk) begin
+        slot_age <= merge_age;
+    end
+
+    // When a slot empties, lists that the scan passed over while the slots
+    // were full may be older than those that fill it, until a whole round has
+    // compared every ID. One timer runs for each removal of the last round,
+    // in order of expiry, and the first slot is offered while one is idle.
+    reg  [5:0] round_timer [0:SLOTS-1];
+    reg  [5:0] round_left [0:SLOTS-1];
+    wire [1:0] removals = {1'b0, slot_gone[0]} + {1'b0, slot_gone[1]} + {1'b0, slot_gone[2]};
+
+    always @(*) begin
+        for (slot = 0; slot < SLOTS; slot = slot + 1)
+            round_left[slot] = (round_timer[slot] == 6'd0) ? 6'd0 : round_timer[slot] - 6'd1;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            round_timer[0] <= 6'd0;
+            round_timer[1] <= 6'd0;
+            round_timer[2] <= 6'd0;
+        end else if (removals == 2'd0) begin
+            round_timer[0] <= round_left[0];
+            round_timer[1] <= round_left[1];
+            round_timer[2] <= round_left[2];
+        end else if (removals == 2'd1) begin
+            round_timer[0] <= round_left[1];
+            round_timer[1] <= round_left[2];
+            round_timer[2] <= ROUND;
+        end else begin
+            round_timer[0] <= round_left[2];
+            round_timer[1] <= ROUND;
+            round_timer[2] <= ROUND;
+        end
+    end
+
+    assign aged_valid = slot_valid[0] & slot_over[0] & (round_timer[0] == 6'd0);
+    assign aged_id = slot_id[4:0];
 
     // fullest list, first stage
     // Eight groups of four IDs pick their fullest, lowest ID on a tie, and the
