@@ -43,13 +43,14 @@ the result, with the fix that the specification (:doc:`plan`) now carries.
        ``test=storage_full``.
    * - R3
      - With all 32 IDs of a slice active, staggered lists need about
-       32 + 16 x 31 = 528 records, more than the 512 a slice holds. Waves
-       close at 30 or 31 lanes, still take eight beats, and launch falls to
-       about 3.75 to 3.9 lanes per cycle.
+       32 + 16 x 31 = 528 records, more than the 512 a slice holds. The
+       pressure level keeps a slice near 416 records, so lists close at about
+       25 lanes, and launch falls to about 2.7 lanes per cycle.
      - serious
-     - None in hardware, since storage is fixed. The bound (up to 30 active
-       IDs per slice) is stated, the sustained workload uses 16 per slice, and
-       the all-ID case is reported.
+     - None in hardware, since storage is fixed. The bound (only full waves
+       for up to 23 active IDs per slice, four records a cycle up to 25) is
+       stated, the sustained workload uses 16 per slice, and the all-ID case
+       is reported (2.66 lanes a cycle in run M1 on release 1.3's RTL).
      - ``test=workload`` figures against the limits' goals, ``test=all_ids``
        reported, both passing
    * - R4

@@ -221,8 +221,10 @@ What each one clears follows from the RTL:
      - The contents of every SRAM, so the descriptor table keeps its
        entries. The AHB slave, which ends an access made during the reset
        with ERROR. The TAP with its instruction and macro number. A start
-       request pending across the reset is acknowledged and never run.
-   * - ``hresetn``, at the next ``hclk`` edge
+       request that reaches the core while it is in reset is acknowledged
+       and never run. A request reaches the core within two ``tck`` cycles
+       of its Update-DR.
+   * - ``hresetn``, from the first rising ``hclk`` edge with it low
      - The AHB slave alone. ``ahb_hreadyout`` is high with OKAY, a read in
        flight is dropped, and a write already handed to the core may or may
        not take effect. The slave holds its next request to the core for

@@ -200,32 +200,40 @@ A list is closed and becomes a wave when:
 
 1. it reaches 32 records (a full wave),
 2. its oldest record has waited longer than AGE_LIMIT cycles,
-3. its slice runs short of storage, in which case the slice's fullest list is
-   taken, or
-4. a flush is written to CTRL, which marks every list that holds records at
-   that moment. The marked lists are launched one after another, and a record
-   that joins a marked list before it leaves goes with it.
+3. its slice runs short of storage (fewer than 48 free records in either
+   bank), in which case the slice's fullest list is taken, or
+4. a flush is written to CTRL. A flush marks the lists that hold records when
+   the write reaches the core, which is after its address phase, so every
+   record counted in its queue before the address phase leaves in a marked
+   list or earlier. The marked lists are launched one after another, and a
+   record that joins a marked list before it leaves goes with it.
 
 A full list goes first, except that after each full list a slice launches an
-over-age list next, if it has one whose ID has no full list waiting. An over-age
-list is launched within AGE_LIMIT + 64 cycles of its oldest record's arrival,
-plus the time taken by the waves ahead of it and by launch back-pressure.
+over-age list next, if it has one whose ID has no full list waiting. Over-age
+lists leave oldest first. An over-age list is launched within AGE_LIMIT + 64
+cycles of its oldest record's arrival, plus 16 cycles for each wave that its
+slice launches first. Cycles in which ``launch_valid`` is high do not count.
 A record that arrives in the cycle its list is closed starts the next list. The
 waves of one ID leave in the order their lists were closed, so the records of
 one ID from one port leave in waves whose order is that of acceptance. Records
-accepted later never leave in an earlier wave.
+of one ID accepted later at the same port never leave in an earlier wave.
 
 Each slice holds 512 records. When the records of one slice are spread over N
 active IDs that fill at equal rates and close in turn, the slice needs about
-32 + 16 (N - 1) records to close only full waves. That fits for N up to 30. With
-more active IDs the storage rule closes lists of about 30 records, and the
-launch port carries fewer than four lanes per beat on average.
+32 + 16 (N - 1) records to close only full waves. The pressure level keeps a
+slice near 416 records, which the formula reaches at N = 25, so only full waves
+close for N up to 23, and the block keeps four records a cycle up to N = 25.
+With all 32 IDs of each slice active, lists close at about 25 records and the
+launch port carries about 2.7 lanes per cycle. The testbench's ``all_ids`` run,
+with random IDs over all 128, reports both figures (2.66 lanes a cycle in run
+M1 on release 1.3's RTL).
 
 Launch port
 -----------
 
-A wave of N records (1 to 32) leaves as ceil(N / 4) consecutive beats on the
-launch port, with no beat of another wave between them. Every beat but the last
+A wave of N records (1 to 32) leaves as ceil(N / 4) beats on the launch port,
+with no beat of another wave between them. ``launch_valid`` stays high from a
+wave's first beat to its last. Every beat but the last
 carries four lanes. The last carries the remaining one to four lanes, in lane
 positions that are free, and ``launch_lane_valid`` marks them. The order of the
 records over the lanes and beats of a wave is free, because every lane carries
@@ -239,8 +247,9 @@ launch output holds its value. ``launch_valid`` is low while the core is in
 reset.
 
 Waves from the four slices are launched round-robin among the slices that have a
-complete wave waiting. Each slice can have two complete waves waiting, and it
-stops forming waves while both are waiting.
+complete wave waiting. Each slice can have two complete waves waiting. While
+both are waiting it takes at most one more open list, by age, storage pressure
+or a flush, and lists still close at 32 records.
 
 ``launch_desc`` is the descriptor table's entry for ``launch_id``, read just
 before the wave's first beat is presented. A wave whose first beat appears after
@@ -279,8 +288,10 @@ Registers
 
 The registers are 32 bits wide and are reached through the AHB-Lite port at
 word-aligned addresses. Every register lives in the core clock domain, and each
-access crosses into it and back, so every access has wait states (usually six
-to twelve ``hclk`` cycles). Only 32-bit accesses (``hsize`` = 2) to the
+access crosses into it and back, so every access has wait states. Every
+access ends within 16 ``hclk`` cycles of its address phase, a descriptor
+access included, and the first access after ``hresetn`` rises within 24. Only
+32-bit accesses (``hsize`` = 2) to the
 addresses below are allowed. Any other size, an unaligned address or an address
 not listed ends with a two-cycle ERROR response and has no effect.
 
@@ -341,6 +352,8 @@ not listed ends with a two-cycle ERROR response and has no effect.
      - undefined
      - bits [63:32] of the ID's descriptor
 
+Bits not listed read 0, and writes to them are ignored.
+
 The descriptor table holds 128 descriptors and has no write mask. A write to a
 DESC_LO address only stores the word in a staging register, which is shared by
 all IDs. A write to a DESC_HI address writes the whole 64-bit entry of its ID,
@@ -377,7 +390,8 @@ register, because the block's pins face other logic inside the GPU.
      - 5 bits, the macro number for the next run (captures the current one)
    * - 0b0011
      - MBIST_START
-     - 1 bit; Update-DR with 1 requests a run on the selected macro
+     - 1 bit, captures 0; Update-DR with 1 requests a run on the selected
+       macro
    * - 0b0100
      - MBIST_STATUS
      - 16 bits, captured: [0] busy, [1] done, [2] fail, [3] refused,
@@ -413,6 +427,7 @@ every address. Macro numbers are given below.
 
 A start request is accepted only while CTRL.enable is 0 and STATUS.busy is 0.
 Otherwise it is refused and STATUS.refused is set, and nothing else changes.
+A start while a run is in progress is refused.
 An accepted start clears done, fail, the failing address and refused, and sets
 busy. A run takes about ten cycles per word, so 2,600 cycles for a slice's
 macro. At its end busy falls and done rises, with fail and the first failing
@@ -428,8 +443,10 @@ Resets
 
 ``rst_n`` is synchronized to ``clk`` on both edges. It takes effect at the
 third rising edge of ``clk`` after it falls, and ``clk`` must run while it is
-low. From that edge on, ``suspK_ready`` and ``launch_valid`` are low, and every
-queued record, every complete wave and every counter is cleared, CTRL and
+low. From the second rising edge of ``clk`` after ``rst_n`` falls,
+``suspK_ready`` and ``launch_valid`` are low, so no transfer completes at the
+third edge, where the reset takes effect. There every queued record, every
+complete wave and every counter is cleared, CTRL and
 AGE_LIMIT return to their reset values, and an MBIST run stops. Records
 accepted before that edge are discarded. The core leaves reset at the third
 rising edge of ``clk`` after ``rst_n`` rises. The ports then stay closed until
@@ -443,8 +460,13 @@ response and has no effect. Because the core's reset state crosses into the
 ``hclk`` cycles after the core leaves reset may still end with ERROR. From then
 on accesses complete normally.
 
-``hresetn`` resets only the bus interface. While it is low, ``ahb_hreadyout`` is
-high, ``ahb_hresp`` is OKAY and no transfer is taken. A write that was handed to
+A start request that reaches the core while it is in reset is acknowledged and
+never run. A request reaches the core within two ``tck`` cycles of its
+Update-DR.
+
+``hresetn`` resets only the bus interface. From the first rising ``hclk`` edge
+with ``hresetn`` low until it rises, ``ahb_hreadyout`` is high, ``ahb_hresp``
+is OKAY and no transfer is taken. A write that was handed to
 the core before ``hresetn`` fell either takes effect or not, and a read is
 dropped. A transfer whose address phase is in the first ``hclk`` cycle after
 ``hresetn`` rises is taken. Queues, registers and launches are not touched.
@@ -546,5 +568,5 @@ the 850 MHz part, and everything above holds, with these figures changed:
      - one scan round of 32 cycles
      - 34 cycles
    * - a status counter trails its port event by at most
-     - not stated
+     - two cycles
      - three cycles

@@ -151,6 +151,17 @@ on the short bank while the total still looks comfortable, and with no list
 full or over age the slice would stop for good (finding R2). The second
 condition makes a slice held by one short bank always drain.
 
+The table finds over-age lists with a scan of one ID per cycle, so it sees
+each list's age once a round of 32 cycles. It keeps the three oldest lists
+that the scan has found over age in slots, oldest first, and offers the first
+while its age is over the limit in force, so a raised limit holds it back at
+once. A list that the scan finds goes in behind the older slots, and the
+youngest drops out when all three are full. After a slot empties, a list that
+the scan passed over while the slots were full may be older than the lists
+that refill it until the scan has been round once more. So the first slot is
+offered only while fewer than three slots were emptied in the last round. A
+lone over-age list is offered as soon as the scan finds it.
+
 Taking an open list clears that ID's table entry. A push to the same ID in the
 same cycle starts the new list.
 
@@ -161,13 +172,16 @@ age limit, the pressure rule or a flush.
 Storage bounds the wave size. Take N active IDs in a slice that fill their
 lists at equal rates, staggered so that they close in turn. When one list
 reaches 32 records, the others hold 16 on average, and the slice needs about
-32 + 16(N - 1) records to close only full lists. That is 512 at N = 31, with
-nothing left for the hold reserve and the wave being popped. We take N up to
-30 (496 records) as the bound. The sustained workload uses 16 active IDs per
-slice (64 in all), which needs about 272 records. With all 128 IDs active, 32
-per slice, the bound asks for 528 records. The pressure rule then launches
-lists of about 30 records, which still take eight beats, and the launch port
-carries about 30 / 8 = 3.75 lanes per cycle.
+32 + 16(N - 1) records to close only full lists. The pressure level (48 free
+records in either bank) keeps a slice near 416 stored records, which the
+formula reaches at N = 25. So only full waves close for N up to 23, and the
+block keeps four records a cycle up to N = 25. The sustained workload uses 16
+active IDs per slice (64 in all), which needs about 272 records. With all 128
+IDs active, 32 per slice, the formula asks for 528 records. The pressure rule
+then closes lists of about 25 records, the ports fall into head-of-line
+blocking once a slice has raised hold, and the launch port carries about 2.7
+lanes per cycle (the testbench's ``all_ids`` run, 2.66 in run M1 on release
+1.3's RTL). A lower pressure level gives longer lists but no more throughput.
 
 Pop walker and the link loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -375,7 +389,11 @@ The three clocks are asynchronous to each other. In shift, ``clk`` and
 ``hclk`` come in phase from one source, and ``tck`` stays asynchronous.
 Signals cross between domains only through the synchronizer wrapper (two
 flops), and a value wider than one bit crosses as held data under a
-synchronized request and acknowledge.
+synchronized request and acknowledge. The BIST status reaches the TAP as
+synchronized levels (busy, done, refused and the start acknowledge), with
+fail and the first failing address as held data under done. The controller
+raises done a cycle after them, and the TAP takes them at the first ``tck``
+edge that sees done and shows done from the next edge on.
 
 .. list-table::
    :header-rows: 1
@@ -1073,7 +1091,8 @@ never a used one. ``HOLD_RESERVE`` becomes 7: five records and two spare, one
 for the hand-back lag and one in hand (H3i). The drain rule of finding R2
 stays as it is: the pressure level (48 free records in either bank) lies well
 above the reserve, and a held slice whose walker is idle still starts its
-fullest list. The storage bound of 30 active IDs is unchanged, since the
+fullest list. The storage bound is that of the 850 MHz part (only full waves
+for up to 23 active IDs a slice, four records a cycle up to 25), since the
 reserve grew by one record of 512.
 
 Suspend to count
@@ -1097,14 +1116,14 @@ read when the scan next reaches each ID, which takes up to a scan round of
 X4. The over-age scan reads its ID's count, start and over-age flag into a
 register in one cycle and compares in the next. A take or close of that ID
 in either cycle cancels the find and the write of the over-age flag. The
-full-list probe for the scanned ID is registered the same way. The held
-over-age candidate is dropped whenever its ID is taken or closed, however
-long it was held, so an ID's newer list can never leave ahead of its full
-list (H3k). The fullest-list tree registers its eight winners after the
-second level (32, 16, 8) and finishes in the next cycle. An ID taken or
-closed in those two cycles is masked out of the winners, so a list just
-taken does not come back as a one-record wave (H3m). The former takes a list
-only if the count that it reads at the take is not zero.
+full-list probe for the scanned ID is registered the same way. An over-age
+slot is emptied whenever its ID is taken or closed, however long it was
+held, so an ID's newer list can never leave ahead of its full list (H3k).
+The fullest-list tree registers its eight winners after the second level
+(32, 16, 8) and finishes in the next cycle. An ID taken or closed in those
+two cycles is masked out of the winners, so a list just taken does not come
+back as a one-record wave (H3m). The former takes a list only if the count
+that it reads at the take is not zero.
 
 X5. A bank's free search is taken out of the cycle of the take. Each bank
 keeps two ready slots, each with a valid flag. One search per cycle fills an
