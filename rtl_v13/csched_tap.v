@@ -83,11 +83,15 @@ module csched_tap (
     // Fail and the failing address are held data under done. They are taken
     // at the first edge that sees the synchronized done, and done is shown
     // from the next edge on, so a capture never pairs done with an old result.
+    // Busy is shown until then, and for an edge after it falls, because the
+    // controller drops busy a cycle before done goes out, and a capture
+    // between the two would show neither.
     wire       ack_level;
     wire       busy_level;
     wire       done_level;
     wire       refused_level;
     reg        done_seen;
+    reg        busy_seen;
     reg        fail_q;
     reg  [7:0] fail_addr_q;
 
@@ -103,10 +107,12 @@ module csched_tap (
     always @(posedge tck or negedge trst_n) begin
         if (!trst_n) begin
             done_seen <= 1'b0;
+            busy_seen <= 1'b0;
             fail_q <= 1'b0;
             fail_addr_q <= 8'd0;
         end else begin
             done_seen <= done_level;
+            busy_seen <= busy_level;
             if (done_level & ~done_seen) begin
                 fail_q <= mbist_fail;
                 fail_addr_q <= mbist_fail_addr;
@@ -115,9 +121,10 @@ module csched_tap (
     end
 
     wire        done_shown = done_level & done_seen;
+    wire        busy_shown = busy_level | busy_seen | (done_level & ~done_seen);
     wire        shown_fail = done_shown & fail_q;
     wire [7:0]  shown_fail_addr = done_shown ? fail_addr_q : 8'd0;
-    wire [15:0] status_value = {4'd0, shown_fail_addr, refused_level, shown_fail, done_shown, busy_level};
+    wire [15:0] status_value = {4'd0, shown_fail_addr, refused_level, shown_fail, done_shown, busy_shown};
 
     // instruction register
     reg [3:0] instruction;
