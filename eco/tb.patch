@@ -1,6 +1,6 @@
 --- a/tb/csched_tb.sv
 +++ b/tb/csched_tb.sv
-@@ -618,7 +618,7 @@
+@@ -675,7 +675,7 @@
  
      // progress watchdog
      if (accepted_now != 0 || lanes_now != 0 || !(|susp_valid) || ready_mode == READY_NEVER ||
@@ -9,7 +9,7 @@
        stall_cycles = 0;
      else
        stall_cycles++;
-@@ -2468,6 +2468,95 @@
+@@ -3111,6 +3111,95 @@
      drain_and_check();
    endtask
  
@@ -105,7 +105,7 @@
    // ------------------------------------------------------------------
    // main
    // ------------------------------------------------------------------
-@@ -2475,6 +2564,7 @@
+@@ -3118,6 +3207,7 @@
    initial begin
      bit [31:0] value;
      real limit_us;
@@ -113,7 +113,7 @@
      void'($value$plusargs("test=%s", test_name));
      serial = $urandom;
  
-@@ -2518,8 +2608,16 @@
+@@ -3165,8 +3255,26 @@
        "reset_ahb": run_reset_ahb();
        "reset_tap": run_reset_tap();
        "reset_random": run_reset_random();
@@ -121,10 +121,20 @@
        default: fail($sformatf("unknown run %s", test_name));
      endcase
 +
-+    // A second test in the same run, since the bench has twelve runs
++    // A second test in the same run, since the bench has twelve runs. The
++    // BIST and age tests start from a core reset, as a run of their own does.
 +    if ($value$plusargs("then=%s", then_name))
 +      case (then_name)
 +        "scan_hold": run_scan_hold();
++        "mbist_refuse_end", "mbist_status_done", "age_order", "age_limit_raise": begin
++          core_reset_pulse(8, random_phase(), random_phase());
++          case (then_name)
++            "mbist_refuse_end": run_mbist_refuse_end();
++            "mbist_status_done": run_mbist_status_done();
++            "age_order": run_age_order();
++            default: run_age_limit_raise();
++          endcase
++        end
 +        default: fail($sformatf("unknown second test %s", then_name));
 +      endcase
      $display("[%0.3f ns] longest wait without a transfer at open ports: %0d cycles; most cycles past the age limit: %0d",

@@ -96,6 +96,7 @@ package csched_model_pkg;
     int wave_ports[$];
     int wave_ids[$];
     longint wave_oldest;
+    longint wave_newest;
     int wave_age_limit;
 
     // registers, since the last core reset
@@ -139,6 +140,7 @@ package csched_model_pkg;
       waves = 0;
       staging = 0;
       wave_oldest = 0;
+      wave_newest = 0;
       wave_age_limit = 0;
       total_accepted = 0;
       total_dropped = 0;
@@ -221,6 +223,8 @@ package csched_model_pkg;
                         key, record_id(entry.data), id));
       if (wave_keys.size() == 0 || entry.cycle < wave_oldest)
         wave_oldest = entry.cycle;
+      if (wave_keys.size() == 0 || entry.cycle > wave_newest)
+        wave_newest = entry.cycle;
       if (wave_keys.size() == 0 || entry.age_limit > wave_age_limit)
         wave_age_limit = entry.age_limit;
       wave_keys.push_back(key);

@@ -109,6 +109,7 @@ module csched_tb;
   real hclk_period_ns = 2.0;
   real tck_period_ns = 20.0;
   bit tck_running = 1'b1;
+  real tck_stretch_ns = 0.0;
 
   // errors and the end of a run
 
@@ -159,11 +160,16 @@ module csched_tb;
     forever #(hclk_period_ns / 2.0) hclk = ~hclk;
   end
 
-  // tck stops low when tck_running falls
+  // tck stops low when tck_running falls, and tck_stretch_ns lengthens the
+  // next low phase once
   initial begin
     #3.7;
     forever begin
       #(tck_period_ns / 2.0);
+      if (tck_stretch_ns > 0.0 && !tck) begin
+        #(tck_stretch_ns);
+        tck_stretch_ns = 0.0;
+      end
       if (tck_running || tck)
         tck = ~tck;
     end
@@ -229,6 +235,18 @@ module csched_tb;
   bit fullest_check = 0;
   longint flush_cycle = -1;
   int max_wait_over_age = -1000000;
+  bit wave_log_on = 0;
+  int wave_log_id[$];
+  int wave_log_lanes[$];
+  longint wave_log_oldest[$];
+
+  // AGE_LIMIT writes, from the address phase and from completion, for the
+  // check of the limit in force
+  localparam int AGE_ROUND = 34;
+  bit age_force_check = 0;
+  longint age_write_from[$];
+  longint age_write_done[$];
+  int age_write_value[$];
 
   // per-run statistics
   int wave_size_count [33] = '{default: 0};
@@ -364,6 +382,33 @@ module csched_tb;
     return count;
   endfunction
 
+  // The lowest AGE_LIMIT that the slices may apply in a cycle. A write may
+  // act from its address phase, and the old value may still act for a scan
+  // round after it completes.
+  function automatic int lowest_limit_at(longint at);
+    int lowest;
+    lowest = -1;
+    for (int i = 0; i < age_write_value.size(); i++) begin
+      if (age_write_from[i] > at)
+        break;
+      if (i + 1 < age_write_value.size() && age_write_done[i + 1] + AGE_ROUND <= at)
+        continue;
+      if (lowest < 0 || age_write_value[i] < lowest)
+        lowest = age_write_value[i];
+    end
+    return lowest;
+  endfunction
+
+  // A list closes after its newest record joined it and before its first
+  // beat, so it may close by age only if its oldest record was over the limit
+  // in force in some cycle between the two.
+  function automatic bit could_close_by_age(longint oldest, longint newest, longint present);
+    for (longint at = newest > oldest ? newest : oldest; at <= present; at++)
+      if (at - oldest > lowest_limit_at(at))
+        return 1;
+    return 0;
+  endfunction
+
   // An over-age list leaves within AGE_LIMIT + 64 cycles, plus the waves of
   // its slice that went ahead of it after it came of age, plus the cycles in
   // which the launch port was busy. 16 cycles more cover the port buffer.
@@ -411,6 +456,18 @@ module csched_tb;
     end
     if (watch_id == wave_launch_id && watch_latency < 0)
       watch_latency = waited;
+
+    if (age_force_check && wave_lane_count < WAVE_LANES && model.wave_oldest > flush_cycle &&
+        !could_close_by_age(model.wave_oldest, model.wave_newest, wave_present_cycle))
+      fail($sformatf({"wave of ID %0d (%0d lanes) presented %0d cycles after its oldest record ",
+                      "and %0d after its newest, never over the age limit in force (%0d now)"},
+                     wave_launch_id, wave_lane_count, waited, wave_present_cycle - model.wave_newest,
+                     lowest_limit_at(wave_present_cycle)));
+    if (wave_log_on) begin
+      wave_log_id.push_back(wave_launch_id);
+      wave_log_lanes.push_back(wave_lane_count);
+      wave_log_oldest.push_back(model.wave_oldest);
+    end
   endfunction
 
   function automatic void monitor_launch(output int lanes_now, output bit first_now,
@@ -1145,6 +1202,68 @@ module csched_tb;
     status = captured[15:0];
     if (status[15:12] != 0)
       fail($sformatf("MBIST_STATUS bits 15:12 read %b", status[15:12]));
+  endtask
+
+  // A one-bit MBIST_START scan of 1 from Run-Test/Idle. With update_at
+  // given, the low phase just before Select-DR is stretched so that the edge
+  // into Update-DR falls at that time to the picosecond. An earlier stretch
+  // would also delay the previous request, which the TAP may raise two edges
+  // after its own Update-DR.
+  task automatic mbist_start_at(input realtime update_at, output realtime update_time);
+    bit tdo;
+    int period_ps;
+    int select_ps;
+    tap_leave_reset();
+    if (tap_instruction != IR_MBIST_START)
+      tap_ir(IR_MBIST_START);
+    period_ps = $rtoi(tck_period_ns * 1000.0 + 0.5);
+    select_ps = $rtoi(update_at * 1000.0 + 0.5) - 4 * period_ps;
+    if (update_at > 0.0) begin
+      if (select_ps - $rtoi($realtime * 1000.0 + 0.5) < period_ps) begin
+        fail($sformatf("an MBIST_START scan from %0.3f ns cannot reach Update-DR at %0.3f ns",
+                       $realtime, update_at));
+        finish_bench();
+      end
+      while (select_ps - $rtoi($realtime * 1000.0 + 0.5) >= 2 * period_ps)
+        tap_step(0, 0, tdo);
+      tck_stretch_ns = real'(select_ps - $rtoi($realtime * 1000.0 + 0.5) - period_ps) / 1000.0;
+      @(negedge tck);
+      tap_tms = 1'b1;
+      tap_tdi = 1'b0;
+      @(posedge tck);
+    end
+    else
+      tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_step(1, 1, tdo);
+    tap_step(1, 0, tdo);
+    update_time = $realtime;
+    tap_step(0, 0, tdo);
+    if (update_at > 0.0 && (update_time * 1000.0 - real'(select_ps + 4 * period_ps) > 0.5 ||
+                            update_time * 1000.0 - real'(select_ps + 4 * period_ps) < -0.5)) begin
+      fail($sformatf("MBIST_START reached Update-DR at %0.3f ns, not at %0.3f ns", update_time,
+                     update_at));
+      finish_bench();
+    end
+  endtask
+
+  // MBIST_STATUS scans until busy is 0 and done is 1, or for limit clk cycles.
+  // ran tells that a scan saw a run going on with refused 0.
+  task automatic mbist_poll(input longint limit, output bit [15:0] status, output bit ran,
+                            output int scans);
+    longint start;
+    start = cycle;
+    ran = 0;
+    scans = 0;
+    forever begin
+      mbist_status(status);
+      scans++;
+      if (status[0] && !status[3])
+        ran = 1;
+      if ((status[1] && !status[0]) || cycle - start > limit)
+        return;
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -2468,6 +2587,530 @@ module csched_tb;
     drain_and_check();
   endtask
 
+  // A second start on macro 4 with its Update-DR at an offset from the
+  // first one's. Each trial must end with the run's end kept, whether the
+  // second start was refused or ran, and with the ports open under
+  // CTRL.enable. A wrong trial is cleared by a core reset.
+  int refuse_trials = 0;
+  int refuse_refused = 0;
+  int refuse_run = 0;
+  int refuse_wrong = 0;
+  realtime refuse_last = -1.0;
+  realtime refuse_first_run = -1.0;
+
+  task automatic refuse_end_trial(input realtime offset, input longint run_cycles,
+                                  output bit was_refused);
+    bit [15:0] status;
+    bit [31:0] value;
+    realtime first_update;
+    realtime second_update;
+    longint start;
+    int scans;
+    bit ran;
+    string problems;
+    problems = "";
+    mbist_start_at(0.0, first_update);
+    mbist_start_at(first_update + offset, second_update);
+    mbist_poll(2 * run_cycles + 1000, status, ran, scans);
+    if (status == 16'h0002 && !ran)
+      problems = "the second start was neither refused nor run";
+    else if (status[0])
+      problems = $sformatf("busy still 1 after %0d scans", scans);
+    else if (status != 16'h000A && status != 16'h0002)
+      problems = "expected 000A (done, refused) or 0002 (done after a second run)";
+
+    // the block after the run
+    read_reg(REG_STATUS, value);
+    if (value[2])
+      problems = {problems, problems == "" ? "" : ", ", "STATUS.mbist_running 1"};
+    set_enable(1);
+    start = cycle;
+    while (susp_ready !== 4'b1111 && cycle - start < 40)
+      @(posedge clk);
+    if (susp_ready !== 4'b1111)
+      problems = {problems, problems == "" ? "" : ", ", "suspend ports closed with CTRL.enable 1"};
+    set_enable(0);
+    wait_cycles(10);
+
+    refuse_trials++;
+    if (problems != "") begin
+      fail($sformatf("second MBIST start with Update-DR %0.3f ns after the first: MBIST_STATUS %04h, %s",
+                     second_update - first_update, status, problems));
+      refuse_wrong++;
+      core_reset_pulse(6, random_phase(), random_phase());
+    end
+    was_refused = status[3];
+    if (status[3]) begin
+      refuse_refused++;
+      if (second_update - first_update > refuse_last)
+        refuse_last = second_update - first_update;
+    end
+    else if (status == 16'h0002 && ran) begin
+      refuse_run++;
+      if (refuse_first_run < 0.0 || second_update - first_update < refuse_first_run)
+        refuse_first_run = second_update - first_update;
+    end
+  endtask
+
+  // The end of the run is first seen as the ports opening under CTRL.enable,
+  // which comes some cycles after the controller's end. A bisection then
+  // finds the offset of the first second start that runs, and the sweep goes
+  // over it in steps of a fifth of a clk period.
+  task automatic run_mbist_refuse_end();
+    bit [15:0] status;
+    realtime first_update;
+    realtime run_ns;
+    realtime early;
+    realtime late;
+    realtime offset;
+    longint start;
+    longint run_cycles;
+    int macro;
+    int scans;
+    bit ran;
+    bit was_refused;
+    macro = 4;
+    mbist_expect = -1;
+    mbist_select(macro);
+
+    // end of a run, seen at the ports
+    mbist_start_at(0.0, first_update);
+    start = cycle;
+    repeat (3) @(posedge tck);
+    set_enable(1);
+    while (susp_ready !== 4'b1111) begin
+      @(posedge clk);
+      if (cycle - start > 30 * macro_words(macro) + 1000) begin
+        fail($sformatf("suspend ports still closed %0d cycles after a start on macro %0d with CTRL.enable 1",
+                       cycle - start, macro));
+        finish_bench();
+      end
+    end
+    run_cycles = cycle - start;
+    run_ns = $realtime - first_update;
+    set_enable(0);
+    wait_cycles(10);
+    mbist_poll(30 * macro_words(macro) + 1000, status, ran, scans);
+    if (status != 16'h0002)
+      fail($sformatf("MBIST status %04h after the run on macro %0d, expected done alone", status,
+                     macro));
+    if (run_cycles < 5 * macro_words(macro)) begin
+      fail($sformatf("suspend ports opened %0d cycles after a start on macro %0d, too soon for a run",
+                     run_cycles, macro));
+      finish_bench();
+    end
+    $display("[%0.3f ns] run on macro %0d: ports open %0.3f ns (%0d cycles) after Update-DR",
+             $realtime, macro, run_ns, run_cycles);
+
+    // bisection between a start refused in mid-run and one after the ports opened
+    early = run_ns / 2.0;
+    late = run_ns + 20.0 * clk_period_ns;
+    refuse_end_trial(early, run_cycles, was_refused);
+    if (!was_refused)
+      fail($sformatf("a second start %0.3f ns after the first was not refused", early));
+    refuse_end_trial(late, run_cycles, was_refused);
+    if (was_refused)
+      fail($sformatf("a second start %0.3f ns after the first, after the ports opened, was refused",
+                     late));
+    while (late - early > clk_period_ns) begin
+      offset = (early + late) / 2.0;
+      refuse_end_trial(offset, run_cycles, was_refused);
+      if (was_refused)
+        early = offset;
+      else
+        late = offset;
+    end
+
+    // fine sweep
+    for (offset = early - 3.0 * clk_period_ns; offset < late + 3.0 * clk_period_ns;
+         offset += clk_period_ns / 5.0)
+      refuse_end_trial(offset, run_cycles, was_refused);
+    $display("[%0.3f ns] %0d second starts: %0d refused, the last %0.3f ns after the first; %0d run, the first at %0.3f ns; %0d wrong",
+             $realtime, refuse_trials, refuse_refused, refuse_last, refuse_run, refuse_first_run,
+             refuse_wrong);
+
+    // The sweep must cross the end of the run. Each request meets clk on its
+    // own, so the last refused start may lie up to a clk period past the
+    // first one that ran.
+    if (refuse_refused == 0 || refuse_run == 0)
+      fail($sformatf("the second starts were %0d refused and %0d run, so the sweep missed the end of the run",
+                     refuse_refused, refuse_run));
+    else if (refuse_last > refuse_first_run + clk_period_ns)
+      fail($sformatf("a second start %0.3f ns after the first was refused, one at %0.3f ns was run",
+                     refuse_last, refuse_first_run));
+    else if (refuse_first_run - refuse_last > clk_period_ns / 4.0)
+      fail($sformatf("the sweep left %0.3f ns between the last refused and the first run second start",
+                     refuse_first_run - refuse_last));
+    mbist_expect = 0;
+    drain_and_check();
+  endtask
+
+  // Capture offsets in tck cycles from the start's Update-DR, for each kind of
+  // run: the latest that read busy and the earliest that read done
+  int status_busy_last [4] = '{default: -1};
+  int status_done_first [4] = '{default: -1};
+
+  // One run polled with MBIST_STATUS scans back to back, after an idle gap of
+  // phase tck cycles behind the first scan. Every capture with done must hold
+  // the run's own result.
+  task automatic status_done_trial(input int macro, input int phase, input int kind,
+                                   input string after, inout int selected,
+                                   inout int done_captures);
+    bit [15:0] status;
+    bit [15:0] expected_status;
+    realtime update_time;
+    longint start;
+    int expected;
+    int scans;
+    int with_done;
+    int at;
+    bit idle_seen;
+    bit tdo;
+    expected = march_first_fail(macro);
+    expected_status = expected < 0 ? 16'h0002 : {4'b0, 8'(expected), 4'b0110};
+    if (selected != macro) begin
+      mbist_select(macro);
+      selected = macro;
+    end
+    mbist_start_at(0.0, update_time);
+    start = cycle;
+    scans = 0;
+    with_done = 0;
+    idle_seen = 0;
+    forever begin
+      mbist_status(status);
+      scans++;
+
+      // Capture-DR is left 18 tck cycles before the scan ends
+      at = $rtoi(($realtime - update_time) / tck_period_ns + 0.5) - 18;
+      if (scans == 1)
+        repeat (phase) tap_step(0, 0, tdo);
+      if (status[1]) begin
+        with_done++;
+        if (with_done == 1 && (status_done_first[kind] < 0 || at < status_done_first[kind]))
+          status_done_first[kind] = at;
+        if (status != expected_status)
+          fail($sformatf("capture %0d with done of a run on macro %0d %s (poll phase %0d): MBIST_STATUS %04h, expected %04h",
+                         with_done, macro, after, phase, status, expected_status));
+        if (with_done == 2)
+          break;
+      end
+      else if (with_done != 0)
+        fail($sformatf("MBIST_STATUS %04h after a capture with done on macro %0d", status, macro));
+      else if (scans == 1 && (!status[0] || status[3]))
+        fail($sformatf("first MBIST_STATUS capture after a start on macro %0d %s reads %04h, expected busy",
+                       macro, after, status));
+      else if (idle_seen)
+        fail($sformatf("two MBIST_STATUS captures without busy or done on macro %0d (%04h)", macro,
+                       status));
+      else if (!status[0])
+        idle_seen = 1;
+      else if (status[3])
+        fail($sformatf("MBIST_STATUS %04h, refused during an accepted run on macro %0d", status,
+                       macro));
+      if (status[0] && at > status_busy_last[kind])
+        status_busy_last[kind] = at;
+      if (cycle - start > 30 * macro_words(macro) + 1000) begin
+        fail($sformatf("run on macro %0d %s (poll phase %0d) shows %0d captures with done after %0d cycles",
+                       macro, after, phase, with_done, cycle - start));
+        break;
+      end
+    end
+    done_captures += with_done;
+  endtask
+
+  // Passing and failing runs in turn, with and without trst_n before them,
+  // each polled at 23 phases of a 21-cycle scan so that some capture falls in
+  // the first tck cycle of done.
+  task automatic run_mbist_status_done();
+    string kinds [4] = '{"after a failing run", "after a passing run",
+                         "after a failing run and trst_n", "after a passing run and trst_n"};
+    int fail_macro;
+    int pass_macro;
+    int selected;
+    int done_captures;
+    int trials;
+    fail_macro = -1;
+    pass_macro = -1;
+    read_memory_faults();
+    // a first failing address of 0x5A if one is planted, else the first
+    // macro that fails away from address 0
+    for (int macro = 0; macro < 29; macro++) begin
+      if (fail_macro < 0 && march_first_fail(macro) == 'h5A)
+        fail_macro = macro;
+      if (pass_macro < 0 && march_first_fail(macro) < 0)
+        pass_macro = macro;
+    end
+    for (int macro = 0; macro < 29; macro++)
+      if (fail_macro < 0 && march_first_fail(macro) > 0)
+        fail_macro = macro;
+    if (fail_macro < 0 || pass_macro < 0) begin
+      fail("mbist_status_done needs +mbist_fault with a fault that March C- finds first away from address 0 and a macro without faults");
+      return;
+    end
+    mbist_expect = -1;
+    selected = -1;
+    done_captures = 0;
+    trials = 0;
+    for (int phase = 0; phase < 23; phase++) begin
+      status_done_trial(pass_macro, phase, 0, kinds[0], selected, done_captures);
+      status_done_trial(fail_macro, phase, 1, kinds[1], selected, done_captures);
+      trst_pulse(27.0);
+      selected = 0;
+      status_done_trial(pass_macro, phase, 2, kinds[2], selected, done_captures);
+      trst_pulse(27.0);
+      selected = 0;
+      status_done_trial(fail_macro, phase, 3, kinds[3], selected, done_captures);
+      trials += 4;
+    end
+    $display("[%0.3f ns] %0d runs on macros %0d and %0d, %0d captures with done checked", $realtime,
+             trials, pass_macro, fail_macro, done_captures);
+
+    // some capture of each kind must fall in the first tck cycle of done
+    foreach (kinds[kind]) begin
+      $display("[%0.3f ns] runs %s: last capture with busy %0d and first with done %0d tck cycles after Update-DR",
+               $realtime, kinds[kind], status_busy_last[kind], status_done_first[kind]);
+      if (status_busy_last[kind] < 0 || status_done_first[kind] < 0 ||
+          status_done_first[kind] > status_busy_last[kind] + 1)
+        fail($sformatf("the poll phases of the runs %s left a gap before the first capture with done",
+                       kinds[kind]));
+    end
+    if (fail_macro == 12 || pass_macro == 12)
+      model.desc_forget(0.0, $realtime);
+    mbist_expect = 0;
+    drain_and_check();
+  endtask
+
+  function automatic longint oldest_held(int id);
+    longint oldest;
+    oldest = -1;
+    foreach (model.held[key])
+      if (record_id(model.held[key].data) == id && (oldest < 0 || model.held[key].cycle < oldest))
+        oldest = model.held[key].cycle;
+    return oldest;
+  endfunction
+
+  function automatic int held_in_slice(int slice);
+    int count;
+    count = 0;
+    foreach (model.held[key])
+      if (record_id(model.held[key].data) % 4 == slice)
+        count++;
+    return count;
+  endfunction
+
+  function automatic string id_list(int ids[$]);
+    string line;
+    line = "";
+    foreach (ids[i])
+      line = {line, i == 0 ? "" : ", ", $sformatf("%0d", ids[i])};
+    return line;
+  endfunction
+
+  // Two full waves take the launch buffers of a slice with launch stopped,
+  // then lists of that slice come of age one after another.
+  task automatic age_order_case(input int slice, input int full_ids[$], input int list_ids[$],
+                                input int spacing);
+    int port;
+    int expected[$];
+    int seen[$];
+    int full_seen;
+    longint oldest[int];
+    longint start;
+    port = $urandom_range(3);
+    write_descriptors(full_ids);
+    write_descriptors(list_ids);
+    ready_mode = READY_NEVER;
+    foreach (full_ids[i])
+      for (int n = 0; n < WAVE_LANES; n++)
+        send(port, full_ids[i]);
+    wait_ports_empty(2000);
+    wait_cycles(80);
+    foreach (list_ids[i]) begin
+      int count;
+      count = $urandom_range(3, 1);
+      for (int n = 0; n < count; n++)
+        send(port, list_ids[i]);
+      wait_cycles(spacing);
+    end
+    wait_ports_empty(2000);
+    wait_cycles(400);
+
+    // every list over age, in order of arrival
+    foreach (list_ids[i]) begin
+      int at;
+      oldest[list_ids[i]] = oldest_held(list_ids[i]);
+      if (oldest[list_ids[i]] < 0 || cycle - oldest[list_ids[i]] <= model.age_limit + AGE_ROUND) begin
+        fail($sformatf("the list of ID %0d is not held over age when launch opens", list_ids[i]));
+        return;
+      end
+      at = expected.size();
+      while (at > 0 && oldest[expected[at - 1]] > oldest[list_ids[i]])
+        at--;
+      expected.insert(at, list_ids[i]);
+    end
+
+    wave_log_id.delete();
+    wave_log_lanes.delete();
+    wave_log_oldest.delete();
+    wave_log_on = 1;
+    ready_mode = READY_ALWAYS;
+    start = cycle;
+    while (held_in_slice(slice) != 0) begin
+      @(posedge clk);
+      if (cycle - start > 4000) begin
+        fail($sformatf("%0d records of slice %0d still held %0d cycles after launch opened",
+                       held_in_slice(slice), slice, cycle - start));
+        break;
+      end
+    end
+    wave_log_on = 0;
+
+    // full waves first, then the over-age lists oldest first
+    full_seen = 0;
+    foreach (wave_log_id[i]) begin
+      if (wave_log_id[i] % 4 != slice)
+        continue;
+      if (wave_log_lanes[i] == WAVE_LANES) begin
+        if (seen.size() != 0)
+          fail($sformatf("full wave of ID %0d left after over-age lists", wave_log_id[i]));
+        full_seen++;
+      end
+      else
+        seen.push_back(wave_log_id[i]);
+    end
+    if (full_seen != full_ids.size())
+      fail($sformatf("%0d full waves of slice %0d left, expected %0d", full_seen, slice,
+                     full_ids.size()));
+    if (id_list(seen) != id_list(expected))
+      fail($sformatf("over-age lists of slice %0d left as IDs %s, their oldest records arrived as %s",
+                     slice, id_list(seen), id_list(expected)));
+    else
+      $display("[%0.3f ns] over-age lists of slice %0d left oldest first: %s", $realtime, slice,
+               id_list(seen));
+  endtask
+
+  task automatic run_age_order();
+    int full_ids[$];
+    int list_ids[$];
+    int report_ids [6] = '{67, 3, 63, 51, 103, 7};
+    if (model.ids_per_slice < 26) begin
+      fail($sformatf("age_order needs ID 103, and IDS_PER_SLICE is %0d", model.ids_per_slice));
+      return;
+    end
+    write_reg(REG_AGE_LIMIT, 100);
+    set_enable(1);
+    age_lower_check = 1;
+
+    // IDs of slice 3 in a fixed order
+    full_ids.push_back(11);
+    full_ids.push_back(15);
+    foreach (report_ids[i])
+      list_ids.push_back(report_ids[i]);
+    age_order_case(3, full_ids, list_ids, 40);
+
+    // random IDs and orders in the other slices
+    for (int slice = 0; slice < 3; slice++) begin
+      int locals[$];
+      for (int local_id = 0; local_id < model.ids_per_slice; local_id++)
+        locals.push_back(local_id);
+      locals.shuffle();
+      full_ids.delete();
+      list_ids.delete();
+      full_ids.push_back(slice_id(slice, locals[0]));
+      full_ids.push_back(slice_id(slice, locals[1]));
+      for (int i = 0; i < 4 + 2 * slice; i++)
+        list_ids.push_back(slice_id(slice, locals[2 + i]));
+      age_order_case(slice, full_ids, list_ids, 25 + 15 * slice);
+    end
+    age_lower_check = 0;
+    drain_and_check();
+  endtask
+
+  task automatic write_age_limit(input int value);
+    bus_result_t result;
+    bus_access(1, REG_AGE_LIMIT, value, 3'd2, 1, result);
+    if (result.error)
+      fail($sformatf("write of %0d to AGE_LIMIT ended with ERROR", value));
+    age_write_from.push_back(result.c_address);
+    age_write_done.push_back(result.c_done);
+    age_write_value.push_back(value);
+  endtask
+
+  // Lists of one slice over age under AGE_LIMIT 100 while two full waves hold
+  // its launch buffers, then a higher limit, then one more record each
+  task automatic age_raise_case(input int slice, input int list_count, input int raise_to);
+    int locals[$];
+    int full_ids[$];
+    int list_ids[$];
+    int port;
+    int still_open;
+    longint written;
+    for (int local_id = 0; local_id < model.ids_per_slice; local_id++)
+      locals.push_back(local_id);
+    locals.shuffle();
+    full_ids.push_back(slice_id(slice, locals[0]));
+    for (int i = 0; i < list_count; i++)
+      list_ids.push_back(slice_id(slice, locals[1 + i]));
+    write_descriptors(full_ids);
+    write_descriptors(list_ids);
+    port = $urandom_range(3);
+    write_age_limit(100);
+    ready_mode = READY_NEVER;
+    for (int n = 0; n < 2 * WAVE_LANES; n++)
+      send(port, full_ids[0]);
+    foreach (list_ids[i]) begin
+      send(port, list_ids[i]);
+      send(port, list_ids[i]);
+    end
+    wait_ports_empty(2000);
+    wait_cycles(400);
+    foreach (list_ids[i])
+      if (oldest_held(list_ids[i]) < 0 || cycle - oldest_held(list_ids[i]) <= 100 + AGE_ROUND) begin
+        fail($sformatf("the list of ID %0d is not held over age before AGE_LIMIT rises", list_ids[i]));
+        return;
+      end
+
+    // the higher limit, then one more record each
+    write_age_limit(raise_to);
+    written = cycle;
+    wait_cycles(300);
+    foreach (list_ids[i])
+      send(port, list_ids[i]);
+    wait_ports_empty(2000);
+    wait_cycles(50);
+    ready_mode = READY_ALWAYS;
+    wait_cycles(1000);
+
+    // lists that came of age under the old limit and are open still
+    still_open = 0;
+    foreach (list_ids[i])
+      if (oldest_held(list_ids[i]) >= 0 && oldest_held(list_ids[i]) < written)
+        still_open++;
+    $display("[%0.3f ns] AGE_LIMIT 100 to %0d on slice %0d: %0d of %0d over-age lists still open 1000 cycles after launch opened",
+             $realtime, raise_to, slice, still_open, list_count);
+    if (still_open == 0)
+      fail($sformatf("no list of slice %0d that came of age before AGE_LIMIT rose was still open to judge",
+                     slice));
+    flush();
+    wait_launched(flush_cycle, 2000);
+  endtask
+
+  task automatic run_age_limit_raise();
+    age_write_from.delete();
+    age_write_done.delete();
+    age_write_value.delete();
+    age_write_from.push_back(0);
+    age_write_done.push_back(0);
+    age_write_value.push_back(int'(model.age_limit));
+    set_enable(1);
+    age_force_check = 1;
+    age_raise_case(2, 4, 32'h7FFF);
+    age_raise_case(1, 6, 2000);
+    age_force_check = 0;
+    drain_and_check();
+  endtask
+
   // ------------------------------------------------------------------
   // main
   // ------------------------------------------------------------------
@@ -2514,6 +3157,10 @@ module csched_tb;
       "storage_full": run_storage_full();
       "descriptors": run_descriptors();
       "mbist": run_mbist();
+      "mbist_refuse_end": run_mbist_refuse_end();
+      "mbist_status_done": run_mbist_status_done();
+      "age_order": run_age_order();
+      "age_limit_raise": run_age_limit_raise();
       "reset_core": run_reset_core();
       "reset_ahb": run_reset_ahb();
       "reset_tap": run_reset_tap();
