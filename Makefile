@@ -15,7 +15,7 @@ export PROJECT_DIR FLOW_DIR FLOW_HOME
 # its constraints at 1,000 ps.
 VTS := RVT LVT
 ifneq ($(filter handoff%,$(MAKECMDGOALS)),)
-ifeq ($(or $(RELEASE),2.0),2.0)
+ifeq ($(RELEASE),2.0)
 VTS := RVT LVT SLVT
 export CSCHED_PERIOD := 1000
 endif
@@ -232,5 +232,6 @@ include margin.mk
 include phases.mk
 include v12.mk
 include grade.mk
+include v13.mk
 include v20.mk
 

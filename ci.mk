@@ -5,12 +5,14 @@ include tools/equivalence.mk
 CI_DIR := $(PROJECT_DIR)/build/ci
 CI_JOBS := 4
 CI_CHECKS := lock,design,bench,mutants,coverage
-CI_STEPS := signoff-slice signoff-top place-slice equivalence-slice early-slice early-top check-floorplan check-latency check-reset
+CI_BENCH_CHECKS := lock,design,bench
+CI_STEPS := signoff-slice signoff-top place-slice equivalence-slice early-slice early-top check-floorplan check-latency check-reset \
+	bench-slice-1ghz bench-top-1ghz
 
-# Release 2.0 only: the older releases are judged by their own make targets.
-# The top is judged on its placed DEF, which needs the routed slice's views.
-CI_V20 = $(MAKE) --no-print-directory BUILD=$(V20_BUILD) RTL_ROOT=build/v20/src/rtl CSCHED_PERIOD=1000 \
-	VTS="$(V20_VTS)" DONT_USE="$(V20_DONT_USE)"
+# Release 1.3 in full, and release 2.0's bench, whose RTL takes 1.3's
+# modules: the older releases are judged by their own make targets. The top
+# is judged on its placed DEF, which needs the routed slice's views.
+CI_V13 = $(V13_FLOW)
 
 # Partial sign-off: $(call signoff_step,config,out folder,options)
 signoff_step = mkdir -p $(CI_DIR) && \
@@ -36,16 +38,22 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -eq $(words $(CI_STEPS)) ]
 
-ci-signoff-slice: v20-src
-	$(call signoff_step,signoff/csched_slice_1ghz.toml,$(CI_DIR)/signoff_slice,--only $(CI_CHECKS))
+ci-signoff-slice: v13-src
+	$(call signoff_step,signoff/csched_slice_v13.toml,$(CI_DIR)/signoff_slice,--only $(CI_CHECKS))
 
-ci-signoff-top: v20-src
-	$(call signoff_step,signoff/csched_1ghz.toml,$(CI_DIR)/signoff_top,--only $(CI_CHECKS))
+ci-signoff-top: v13-src
+	$(call signoff_step,signoff/csched_v13.toml,$(CI_DIR)/signoff_top,--only $(CI_CHECKS))
+
+ci-bench-slice-1ghz: v20-src
+	$(call signoff_step,signoff/csched_slice_1ghz.toml,$(CI_DIR)/bench_slice_1ghz,--only $(CI_BENCH_CHECKS))
+
+ci-bench-top-1ghz: v20-src
+	$(call signoff_step,signoff/csched_1ghz.toml,$(CI_DIR)/bench_top_1ghz,--only $(CI_BENCH_CHECKS))
 
 # The placed slice must have every endpoint constrained, every constraint
 # matching something, legal macros and every supply pin connected.
-ci-place-slice: place-slice-1ghz
-	$(CI_V20) ci-place-slice-check
+ci-place-slice: place-slice-v13
+	$(CI_V13) ci-place-slice-check
 
 .PHONY: ci-place-slice-check
 ci-place-slice-check:
@@ -55,17 +63,17 @@ ci-place-slice-check:
 	status=$$?; cat $(CI_DIR)/check_placed_slice.log; [ $$status -eq 0 ]
 	! grep -E 'STA-036[0-9]|not found' $(CI_DIR)/check_placed_slice.log
 
-ci-equivalence-slice: place-slice-1ghz
-	$(CI_V20) equivalence-slice
+ci-equivalence-slice: place-slice-v13
+	$(CI_V13) equivalence-slice
 
-ci-early-slice: place-slice-1ghz
-	$(call signoff_step,signoff/csched_slice_1ghz.toml,$(CI_DIR)/early_slice,--early $(V20_BUILD)/csched_slice/place.def)
+ci-early-slice: place-slice-v13
+	$(call signoff_step,signoff/csched_slice_v13.toml,$(CI_DIR)/early_slice,--early $(V13_BUILD)/csched_slice/place.def)
 
-ci-early-top: place-top-1ghz
-	$(call signoff_step,signoff/csched_1ghz.toml,$(CI_DIR)/early_top,--early $(V20_TOP)/place.def)
+ci-early-top: place-top-v13
+	$(call signoff_step,signoff/csched_v13.toml,$(CI_DIR)/early_top,--early $(V13_TOP)/place.def)
 
-ci-check-floorplan: place-top-1ghz
-	$(CI_V20) check-floorplan FLOORPLAN_TOP=csched_1ghz
+ci-check-floorplan: place-top-v13
+	$(CI_V13) check-floorplan FLOORPLAN_TOP=csched_v13
 
 # Suspend-to-count latency, probed inside the slices in an RTL simulation
 LATENCY_DIR := $(PROJECT_DIR)/build/latency
@@ -81,9 +89,9 @@ check-latency:
 	cd $(LATENCY_DIR) && timeout 600 ./obj_dir/latency | tee run.log; [ $${PIPESTATUS[0]} -eq 0 ]
 	grep -q '^LATENCY PASS' $(LATENCY_DIR)/run.log
 
-# Release 2.0's sources: 1.1's patched RTL with rtl_1ghz/ in place
-ci-check-latency: v20-src
-	$(MAKE) --no-print-directory check-latency 'LATENCY_SOURCES=$(V20_SOURCES)'
+# Release 1.3's sources: 1.1's patched RTL with rtl_v13/ in place
+ci-check-latency: v13-src
+	$(MAKE) --no-print-directory check-latency 'LATENCY_SOURCES=$(V13_SOURCES)'
 
-ci-check-reset: v20-src
-	$(MAKE) --no-print-directory check-reset 'RESET_SOURCES=$(V20_SOURCES)'
+ci-check-reset: v13-src
+	$(MAKE) --no-print-directory check-reset 'RESET_SOURCES=$(V13_SOURCES)'

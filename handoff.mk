@@ -6,11 +6,20 @@ HANDOFF_MODES := func shift capture mbist
 HANDOFF_THREADS := 4
 HANDOFF_RUN ?=
 
-# Inputs, release 2.0's layouts unless RELEASE=1.2, 1.1 or 1.0. They are
-# only read, and each can point at a frozen copy. The Makefile reads the
+# Inputs, release 1.3's layouts unless RELEASE=2.0, 1.2, 1.1 or 1.0. They
+# are only read, and each can point at a frozen copy. The Makefile reads the
 # SLVT libraries and sets the 1,000 ps period for release 2.0's hand-off.
-RELEASE ?= 2.0
-ifeq ($(RELEASE),1.0)
+RELEASE ?= 1.3
+ifeq ($(RELEASE),1.3)
+HANDOFF_SLICE_FINAL ?= $(V13_BUILD)/csched_slice/final
+HANDOFF_SLICE_DB ?= $(V13_BUILD)/csched_slice/orfs/results/asap7/csched_slice/base/6_final.odb
+HANDOFF_TOP_FINAL ?= $(V13_TOP)/final
+HANDOFF_TOP_DB ?= $(V13_TOP)/orfs/results/asap7/csched/base/6_final.odb
+HANDOFF_SLICE_VIEWS ?= $(V13_BUILD)/csched_slice/views
+HANDOFF_RTL ?= $(V13_SRC)/rtl
+HANDOFF_SLICE_SIGNOFF ?= csched_slice_v13
+HANDOFF_TOP_SIGNOFF ?= csched_v13
+else ifeq ($(RELEASE),1.0)
 HANDOFF_SLICE_FINAL ?= $(BUILD)/csched_slice/final
 HANDOFF_SLICE_DB ?= $(csched_slice_RESULTS)/6_final.odb
 HANDOFF_TOP_FINAL ?= $(BUILD)/csched/final

@@ -1,16 +1,18 @@
 # Whole sign-off, included by the Makefile: make signoff
 #
-# Release 2.0 is the 1.0 GHz grade. make signoff builds release 1.2's top,
-# whose outline and pins 2.0 keeps, lays out 2.0's slice and top (make
-# final-1ghz), runs the sign-off command on 2.0's slice and then on its top,
-# one whole run at a time, then the project's own checks on those layouts and
-# the measurements of census, power, routing margin and bump phases. Every
-# step runs, and the target fails at the end if any step failed. make release
-# then applies the release bars to the same layouts.
+# Release 1.3 is the 850 MHz part that is delivered. make signoff builds
+# release 1.2's top, whose outline and pins 1.3 keeps, and 1.1's slice,
+# whose outline and pins 1.3's slice keeps, lays out 1.3's slice and top
+# (make final-v13), runs the sign-off command on 1.3's slice and then on its
+# top, one whole run at a time, then the project's own checks on those
+# layouts and the measurements of census, power, routing margin and bump
+# phases. Every step runs, and the target fails at the end if any step
+# failed. make release then applies the release bars to the same layouts.
 #
-# Releases 1.0 to 1.2 stay: make signoff-1.0, signoff-1.1 and signoff-1.2
-# judge their rebuilt layouts in the same way, and release-1.0 to
-# release-1.2 apply their bars.
+# Release 2.0, the 1.0 GHz grade, is judged by make signoff-2.0 in the same
+# way. Releases 1.0 to 1.2 stay: make signoff-1.0, signoff-1.1 and
+# signoff-1.2 judge their rebuilt layouts, and release-1.0 to release-2.0
+# apply their bars.
 
 SIGNOFF_DIR := $(PROJECT_DIR)/build/signoff
 SIGNOFF_JOBS := 4
@@ -46,6 +48,23 @@ V12_CHECK_VARS = 'LATENCY_SOURCES=$(ECO_SOURCES)' 'RESET_SOURCES=$(ECO_SOURCES)'
 	SHIFT_TOP_SLICE_SPEF=$(SIGNOFF_DIR)/csched_slice_eco1/parasitics/TT.spef \
 	SHIFT_TOP_SLICE_VIEW=$(ECO_SLICE_VIEWS)/csched_slice_typical.lib
 
+# The same checks on release 1.3's layouts, RTL and sign-off runs. The
+# checks that read layouts by level run in 1.3's build folder.
+V13_SOURCES = $(addprefix $(V13_SRC)/,$(wildcard rtl/*.v)) $(wildcard $(PROJECT_DIR)/models/*.v)
+V13_CHECK_VARS = BUILD=$(V13_BUILD) RTL_ROOT=$(patsubst $(PROJECT_DIR)/%,%,$(V13_SRC))/rtl SLICE_CORE_WIDTH=$(V13_SLICE_CORE_WIDTH) \
+	FLOORPLAN_TOP=csched_v13 'LATENCY_SOURCES=$(V13_SOURCES)' 'RESET_SOURCES=$(V13_SOURCES)' \
+	SCAN_NETLIST=$(V13_BUILD)/csched_slice/final/final.v SCAN_MACROS_IDLE=1 \
+	SCAN_TOP_NETLIST=$(V13_TOP)/final/final.v SCAN_TOP_SLICE_NETLIST=$(V13_BUILD)/csched_slice/final/final.v \
+	FLAT_TOP=$(V13_TOP)/final FLAT_SLICE=$(V13_BUILD)/csched_slice/final \
+	SLVT_SLICE_NETLIST=$(V13_BUILD)/csched_slice/final/final.v SLVT_TOP_FINAL=$(V13_TOP)/final/final.v \
+	SHIFT_SIGNOFF=$(SIGNOFF_DIR)/csched_slice_v13 SHIFT_DEF=$(V13_BUILD)/csched_slice/final/final.def \
+	SHIFT_SPEF=$(SIGNOFF_DIR)/csched_slice_v13/parasitics/TT.spef \
+	SHIFT_TOP_SIGNOFF=$(SIGNOFF_DIR)/csched_v13 SHIFT_TOP_DEF=$(V13_TOP)/final/final.def \
+	SHIFT_TOP_SPEF=$(SIGNOFF_DIR)/csched_v13/parasitics/TT.spef \
+	SHIFT_TOP_SLICE_SPEF=$(SIGNOFF_DIR)/csched_slice_v13/parasitics/TT.spef \
+	SHIFT_TOP_SLICE_VIEW=$(V13_BUILD)/csched_slice/views/csched_slice_typical.lib
+V13_MEASURES := census-v13 power-classes-v13 grt-margin-v13 bump-phases-v13 floorplan-picture-v13
+
 # The same checks on release 2.0's layouts, RTL and sign-off runs. The
 # checks that read layouts by level run in 2.0's build folder.
 V20_SOURCES = $(addprefix $(V20_SRC)/,$(sort $(wildcard rtl/*.v) $(patsubst rtl_1ghz/%,rtl/%,$(wildcard rtl_1ghz/*.v)))) \
@@ -71,6 +90,7 @@ SIGNOFF_PHASE_JOBS ?= 8
 
 .PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-slice signoff-top signoff-slice-eco1 signoff-top-eco1 signoff-top-v12
 .PHONY: signoff-slice-1ghz signoff-top-1ghz checks-1ghz $(V12_MEASURES) $(V20_MEASURES)
+.PHONY: signoff-2.0 signoff-slice-v13 signoff-top-v13 checks-v13 $(V13_MEASURES)
 
 # One whole run of a configuration: $(call signoff_run,name)
 signoff_run = mkdir -p $(SIGNOFF_DIR) && \
@@ -91,6 +111,12 @@ signoff-top-eco1: eco-top eco-synth
 
 signoff-top-v12: final-v12 eco-synth
 	$(call signoff_run,csched_v12)
+
+signoff-slice-v13: final-slice-v13 final-v12
+	$(call signoff_run,csched_slice_v13)
+
+signoff-top-v13: final-v13 final-v12
+	$(call signoff_run,csched_v13)
 
 signoff-slice-1ghz: final-slice-1ghz
 	$(call signoff_run,csched_slice_1ghz)
@@ -124,6 +150,30 @@ bump-phases-1ghz:
 floorplan-picture-1ghz:
 	$(MAKE) --no-print-directory VTS="$(V20_VTS)" floorplan-picture PICTURE_DEF=$(V20_TOP)/final/final.def \
 		PICTURE_VIEWS=$(V20_BUILD)/csched_slice/views PICTURE_OUT=$(PROJECT_DIR)/build/margin/floorplan_1ghz.png
+
+census-v13:
+	$(MAKE) --no-print-directory census CENSUS_NAME=v13 CENSUS_TOP=$(V13_TOP)/final \
+		CENSUS_TOP_DB=$(V13_TOP)/orfs/results/asap7/csched/base/6_final.odb CENSUS_TOP_SYNTH=$(V13_BUILD)/csched/synth/synth.v \
+		CENSUS_SLICE=$(V13_BUILD)/csched_slice/final \
+		CENSUS_SLICE_DB=$(V13_BUILD)/csched_slice/orfs/results/asap7/csched_slice/base/6_final.odb \
+		CENSUS_SLICE_SYNTH=$(V13_BUILD)/csched_slice/synth/synth.v CENSUS_VIEWS=$(V13_BUILD)/csched_slice/views
+
+power-classes-v13:
+	$(MAKE) --no-print-directory power-classes POWER_SIGNOFF=$(SIGNOFF_DIR)/csched_v13 POWER_NAME=v13 \
+		POWER_SYNTH=$(V13_BUILD)/csched/synth/synth.v POWER_SLICE_LEF=$(V13_BUILD)/csched_slice/views/csched_slice.lef
+
+grt-margin-v13:
+	$(MAKE) --no-print-directory grt-margin MARGIN_NAME=v13 MARGIN_DB=$(V13_TOP)/orfs/results/asap7/csched/base/4_cts.odb \
+		MARGIN_LEVEL_DIR=flow/csched_v13 MARGIN_VIEWS=$(V13_BUILD)/csched_slice/views \
+		MARGIN_SLOW_CTS=$(V13_BUILD)/csched_slice/views/csched_slice_slow_cts.lib
+
+bump-phases-v13:
+	$(MAKE) --no-print-directory bump-phases PHASE_CONFIG=signoff/csched_v13.toml PHASE_ALLOW_MISS=1 \
+		PHASE_JOBS=$(SIGNOFF_PHASE_JOBS)
+
+floorplan-picture-v13:
+	$(MAKE) --no-print-directory floorplan-picture PICTURE_DEF=$(V13_TOP)/final/final.def \
+		PICTURE_VIEWS=$(V13_BUILD)/csched_slice/views PICTURE_OUT=$(PROJECT_DIR)/build/margin/floorplan_v13.png
 
 census-v12:
 	$(MAKE) --no-print-directory census CENSUS_NAME=v12 CENSUS_TOP=$(V12)/final \
@@ -176,7 +226,14 @@ done
 endef
 
 signoff:
-	$(call signoff_all,$(SIGNOFF_DIR)/summary.txt,eco final-v12 check-pins-1.2 final-1ghz signoff-slice-1ghz signoff-top-1ghz $(SIGNOFF_CHECKS) $(V20_MEASURES),$(V20_CHECK_VARS))
+	$(call signoff_all,$(SIGNOFF_DIR)/summary.txt,eco final-v12 final-v13 signoff-slice-v13 signoff-top-v13 $(SIGNOFF_CHECKS) $(V13_MEASURES),$(V13_CHECK_VARS))
+
+# The project's checks alone on release 1.3's layouts
+checks-v13:
+	$(call signoff_all,$(SIGNOFF_DIR)/checks-v13.txt,v13-src $(SIGNOFF_CHECKS),$(V13_CHECK_VARS))
+
+signoff-2.0:
+	$(call signoff_all,$(SIGNOFF_DIR)/summary-2.0.txt,eco final-v12 check-pins-1.2 final-1ghz signoff-slice-1ghz signoff-top-1ghz $(SIGNOFF_CHECKS) $(V20_MEASURES),$(V20_CHECK_VARS))
 
 # The project's checks alone on release 2.0's layouts
 checks-1ghz:
@@ -193,7 +250,7 @@ signoff-1.0:
 
 # Release bars on the layouts that make signoff built, one level at a time:
 # nothing may be open. Each verdict line goes to release.txt.
-.PHONY: release release-1.2 release-1.1 release-1.0
+.PHONY: release release-2.0 release-1.2 release-1.1 release-1.0
 
 # $(call release_run,configurations,verdict file)
 define release_run
@@ -208,7 +265,10 @@ done
 endef
 
 release:
-	$(call release_run,csched_slice_1ghz csched_1ghz,$(SIGNOFF_DIR)/release.txt)
+	$(call release_run,csched_slice_v13 csched_v13,$(SIGNOFF_DIR)/release.txt)
+
+release-2.0:
+	$(call release_run,csched_slice_1ghz csched_1ghz,$(SIGNOFF_DIR)/release-2.0.txt)
 
 release-1.2:
 	$(call release_run,csched_slice_eco1 csched_v12,$(SIGNOFF_DIR)/release-1.2.txt)

@@ -1,19 +1,20 @@
 # Release 2.0, the 1.0 GHz speed grade, included by the Makefile.
-# Its RTL is release 1.1's patched RTL with the modules in rtl_1ghz/ in
-# place of their namesakes; the bench is release 1.1's, unchanged.
+# Its RTL is release 1.3's (1.1's patched RTL with rtl_v13/ in place) with
+# the modules in rtl_1ghz/ in place of their namesakes; the bench is
+# release 1.3's.
 
 V20_DIR ?= $(PROJECT_DIR)/build/v20
 V20_SRC := $(V20_DIR)/src
 V20_RTL ?= $(sort $(wildcard rtl_1ghz/*.v))
 
-$(eval $(call content_stamp,$(V20_DIR)/src.inputs,$(ECO_SRC)/applied $(V20_RTL),src))
+$(eval $(call content_stamp,$(V20_DIR)/src.inputs,$(V13_SRC)/applied $(V20_RTL),src))
 
 $(V20_SRC)/applied: $(V20_DIR)/src.inputs
 	rm -rf $(V20_SRC)
 	mkdir -p $(V20_SRC)
-	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(V20_SRC)/
+	cp -r $(V13_SRC)/rtl $(V13_SRC)/tb $(V20_SRC)/
 	$(if $(V20_RTL),cp $(V20_RTL) $(V20_SRC)/rtl/)
-	sha256sum $(V20_SRC)/rtl/*.v > $@
+	sha256sum $(V20_SRC)/rtl/*.v $(V20_SRC)/tb/*.sv > $@
 
 .PHONY: v20-src
 v20-src: $(V20_SRC)/applied

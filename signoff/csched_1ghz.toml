@@ -190,7 +190,7 @@ reason = "the slave answers every transfer alike: bursts arrive as single transf
 # acknowledge pair
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.u_ahb.req_q", "u_control.u_regs.ack_q", "u_control.u_tap.start_req_q", "u_control.u_mbist.start_seen", "u_control.u_mbist.busy_q", "u_control.u_mbist.done_q", "u_control.u_mbist.fail_q", "u_control.u_mbist.refused_q"]
+from = ["u_control.u_ahb.req_q", "u_control.u_regs.ack_q", "u_control.u_tap.start_req_q", "u_control.u_mbist.start_seen", "u_control.u_mbist.busy_q", "u_control.u_mbist.done_out_q", "u_control.u_mbist.refused_q"]
 reason = "requests, acknowledges and BIST status, each a level held until answered, into a two-flop synchronizer"
 
 [[crossing]]
@@ -215,8 +215,8 @@ reason = "the macro number held by the TAP while its start request is up; the BI
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_control.u_mbist.fail_addr_q"]
-reason = "the first failing address, held by the BIST controller once done is up; the TAP takes it once it sees the synchronized done"
+from = ["u_control.u_mbist.fail_q", "u_control.u_mbist.fail_addr_q"]
+reason = "fail and the first failing address, held by the BIST controller from a cycle before done goes out until the next accepted start; the TAP takes them at the first edge that sees the synchronized done"
 
 [[crossing]]
 scheme = "reset"

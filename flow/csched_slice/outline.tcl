@@ -32,6 +32,11 @@ set core_height [expr {$rows * $row_height}]
 set core_width [expr {($cell_area + $sram_area) / (($utilization - 0.01) * $core_height)}]
 set core_width [expr {ceil($core_width / (40 * $site_width)) * 40 * $site_width}]
 
+# A release that must drop into an earlier top keeps that top's slice width.
+if {[info exists ::env(SLICE_CORE_WIDTH)]} {
+    set core_width $::env(SLICE_CORE_WIDTH)
+}
+
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
