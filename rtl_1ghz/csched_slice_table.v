@@ -294,45 +294,41 @@ module csched_slice_table #(
     wire        check_insert = check_ready & ~check_reset & check_aged & ~check_full & ~check_listed;
     wire [15:0] check_age_next = check_age[15] ? check_age : sum16(check_age, 16'd0, 1'b1);
 
-    // kept slots older than the checked list, the checked list, then the rest
-    reg [SLOTS-1:0]    merge_valid;
-    reg [5*SLOTS-1:0]  merge_id;
-    reg [16*SLOTS-1:0] merge_age;
-    reg [SLOTS-1:0]    merge_over;
-    integer            fill;
+    // Kept slots older than the checked list, then the checked list, then the
+    // rest. Each goes to the place given by the kept slots ahead of it, and
+    // what lands past the last slot drops out.
+    wire [SLOTS-1:0] slot_kept = slot_valid & ~slot_gone;
+    wire [SLOTS-1:0] slot_behind = slot_kept & ~slot_ahead & {SLOTS{check_insert}};
+    wire [1:0]       place_0 = {1'b0, slot_behind[0]};
+    wire [1:0]       place_1 = {1'b0, slot_kept[0]} + {1'b0, slot_behind[1]};
+    wire [1:0]       place_2 = {1'b0, slot_kept[0]} + {1'b0, slot_kept[1]} + {1'b0, slot_behind[2]};
+    wire [1:0]       place_new = {1'b0, slot_kept[0] & slot_ahead[0]} + {1'b0, slot_kept[1] & slot_ahead[1]} +
+                                 {1'b0, slot_kept[2] & slot_ahead[2]};
 
-    always @(*) begin
-        merge_valid = {SLOTS{1'b0}};
-        merge_id = {5 * SLOTS{1'b0}};
-        merge_age = {16 * SLOTS{1'b0}};
-        merge_over = {SLOTS{1'b0}};
-        fill = 0;
-        for (slot = 0; slot < SLOTS; slot = slot + 1) begin
-            if (slot_valid[slot] & ~slot_gone[slot] & (slot_ahead[slot] | ~check_insert) & (fill < SLOTS)) begin
-                merge_valid[fill] = 1'b1;
-                merge_id[5 * fill +: 5] = slot_id[5 * slot +: 5];
-                merge_age[16 * fill +: 16] = slot_age_next[16 * slot +: 16];
-                merge_over[fill] = slot_over_next[slot];
-                fill = fill + 1;
-            end
+    wire [SLOTS-1:0]    merge_valid;
+    wire [5*SLOTS-1:0]  merge_id;
+    wire [16*SLOTS-1:0] merge_age;
+    wire [SLOTS-1:0]    merge_over;
+
+    genvar place;
+    generate
+        for (place = 0; place < SLOTS; place = place + 1) begin : g_merge
+            wire from_0 = slot_kept[0] & (place_0 == place);
+            wire from_1 = slot_kept[1] & (place_1 == place);
+            wire from_2 = slot_kept[2] & (place_2 == place);
+            wire from_new = check_insert & (place_new == place);
+
+            assign merge_valid[place] = from_0 | from_1 | from_2 | from_new;
+            assign merge_id[5 * place +: 5] = ({5{from_0}} & slot_id[4:0]) | ({5{from_1}} & slot_id[9:5]) |
+                                              ({5{from_2}} & slot_id[14:10]) | ({5{from_new}} & check_id);
+            assign merge_age[16 * place +: 16] = ({16{from_0}} & slot_age_next[15:0]) |
+                                                 ({16{from_1}} & slot_age_next[31:16]) |
+                                                 ({16{from_2}} & slot_age_next[47:32]) |
+                                                 ({16{from_new}} & check_age_next);
+            assign merge_over[place] = (from_0 & slot_over_next[0]) | (from_1 & slot_over_next[1]) |
+                                       (from_2 & slot_over_next[2]) | from_new;
         end
-        if (check_insert & (fill < SLOTS)) begin
-            merge_valid[fill] = 1'b1;
-            merge_id[5 * fill +: 5] = check_id;
-            merge_age[16 * fill +: 16] = check_age_next;
-            merge_over[fill] = 1'b1;
-            fill = fill + 1;
-        end
-        for (slot = 0; slot < SLOTS; slot = slot + 1) begin
-            if (slot_valid[slot] & ~slot_gone[slot] & ~slot_ahead[slot] & check_insert & (fill < SLOTS)) begin
-                merge_valid[fill] = 1'b1;
-                merge_id[5 * fill +: 5] = slot_id[5 * slot +: 5];
-                merge_age[16 * fill +: 16] = slot_age_next[16 * slot +: 16];
-                merge_over[fill] = slot_over_next[slot];
-                fill = fill + 1;
-            end
-        end
-    end
+    endgenerate
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -354,36 +350,29 @@ module csched_slice_table #(
     // were full may be older than those that fill it, until a whole round has
     // compared every ID. One timer runs for each removal of the last round,
     // in order of expiry, and the first slot is offered while one is idle.
-    reg  [5:0] round_timer [0:SLOTS-1];
-    reg  [5:0] round_left [0:SLOTS-1];
-    wire [1:0] removals = {1'b0, slot_gone[0]} + {1'b0, slot_gone[1]} + {1'b0, slot_gone[2]};
+    reg  [6*SLOTS-1:0] round_timer;
+    reg  [6*SLOTS-1:0] round_left;
+    wire [1:0]         removals = {1'b0, slot_gone[0]} + {1'b0, slot_gone[1]} + {1'b0, slot_gone[2]};
+
+    integer timer;
 
     always @(*) begin
-        for (slot = 0; slot < SLOTS; slot = slot + 1)
-            round_left[slot] = (round_timer[slot] == 6'd0) ? 6'd0 : round_timer[slot] - 6'd1;
+        for (timer = 0; timer < SLOTS; timer = timer + 1)
+            round_left[6 * timer +: 6] = (round_timer[6 * timer +: 6] == 6'd0) ? 6'd0 : round_timer[6 * timer +: 6] - 6'd1;
     end
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            round_timer[0] <= 6'd0;
-            round_timer[1] <= 6'd0;
-            round_timer[2] <= 6'd0;
-        end else if (removals == 2'd0) begin
-            round_timer[0] <= round_left[0];
-            round_timer[1] <= round_left[1];
-            round_timer[2] <= round_left[2];
-        end else if (removals == 2'd1) begin
-            round_timer[0] <= round_left[1];
-            round_timer[1] <= round_left[2];
-            round_timer[2] <= ROUND;
-        end else begin
-            round_timer[0] <= round_left[2];
-            round_timer[1] <= ROUND;
-            round_timer[2] <= ROUND;
-        end
+        if (!rst_n)
+            round_timer <= {6 * SLOTS{1'b0}};
+        else if (removals == 2'd0)
+            round_timer <= round_left;
+        else if (removals == 2'd1)
+            round_timer <= {ROUND, round_left[17:6]};
+        else
+            round_timer <= {ROUND, ROUND, round_left[17:12]};
     end
 
-    assign aged_valid = slot_valid[0] & slot_over[0] & (round_timer[0] == 6'd0);
+    assign aged_valid = slot_valid[0] & slot_over[0] & (round_timer[5:0] == 6'd0);
     assign aged_id = slot_id[4:0];
 
     // fullest list, first stage
