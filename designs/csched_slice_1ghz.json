@@ -60,9 +60,9 @@
       "+test=storage_full +period_ns=0.997",
       "+test=descriptors +period_ns=0.997",
       "+test=mbist +mbist_fault=u_state1:233:77:0,u_slice0.u_link0:90:28:1:170,u_slice0.u_link0:140:30:1,u_link1:200:26:0:100,u_link1:150:27:0:40,u_link1:253:28:0:250,u_desc:100:63:1,u_lq_g3_2:33:40:0:5 +then=mbist_status_done +period_ns=0.997",
-      "+test=reset_core +period_ns=0.997",
+      "+test=reset_core +then=mbist_refuse_end +period_ns=0.997",
       "+test=reset_ahb +then=scan_hold +macro_idle=9000:11200 +period_ns=0.997",
-      "+test=reset_tap +then=mbist_refuse_end +period_ns=0.997",
+      "+test=reset_tap +period_ns=0.997",
       "+test=reset_random +period_ns=0.997"
     ],
     "timescale": "1ns/1ps",

@@ -1204,6 +1204,14 @@ module csched_tb;
       fail($sformatf("MBIST_STATUS bits 15:12 read %b", status[15:12]));
   endtask
 
+  // The time is read into a variable first, since in $rtoi Verilator
+  // truncates $realtime to whole ns
+  function automatic int time_ps();
+    realtime now;
+    now = $realtime;
+    return $rtoi(now * 1000.0 + 0.5);
+  endfunction
+
   // A one-bit MBIST_START scan of 1 from Run-Test/Idle. With update_at
   // given, the low phase just before Select-DR is stretched so that the edge
   // into Update-DR falls at that time to the picosecond. An earlier stretch
@@ -1219,14 +1227,14 @@ module csched_tb;
     period_ps = $rtoi(tck_period_ns * 1000.0 + 0.5);
     select_ps = $rtoi(update_at * 1000.0 + 0.5) - 4 * period_ps;
     if (update_at > 0.0) begin
-      if (select_ps - $rtoi($realtime * 1000.0 + 0.5) < period_ps) begin
+      if (select_ps - time_ps() < period_ps) begin
         fail($sformatf("an MBIST_START scan from %0.3f ns cannot reach Update-DR at %0.3f ns",
                        $realtime, update_at));
         finish_bench();
       end
-      while (select_ps - $rtoi($realtime * 1000.0 + 0.5) >= 2 * period_ps)
+      while (select_ps - time_ps() >= 2 * period_ps)
         tap_step(0, 0, tdo);
-      tck_stretch_ns = real'(select_ps - $rtoi($realtime * 1000.0 + 0.5) - period_ps) / 1000.0;
+      tck_stretch_ns = real'(select_ps - time_ps() - period_ps) / 1000.0;
       @(negedge tck);
       tap_tms = 1'b1;
       tap_tdi = 1'b0;
@@ -2782,7 +2790,7 @@ module csched_tb;
       scans++;
 
       // Capture-DR is left 18 tck cycles before the scan ends
-      at = $rtoi(($realtime - update_time) / tck_period_ns + 0.5) - 18;
+      at = $rtoi((real'(time_ps()) / 1000.0 - update_time) / tck_period_ns + 0.5) - 18;
       if (scans == 1)
         repeat (phase) tap_step(0, 0, tdo);
       if (status[1]) begin
