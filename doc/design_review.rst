@@ -629,7 +629,7 @@ found is in the table, with the fix that the plan now carries.
        earlier, which is always current because the low six bits carry at
        most once in 16 cycles at four events a cycle.
      - ``test=workload`` and the reset runs (register read-back); the
-       wrap itself is not reached by the locked bench
+       wrap itself is not reached by the bench
    * - H3d
      - A BIST start checked one to three cycles after the last accept sees
        empty skid buffers and zero counts while a record still sits in a
@@ -754,7 +754,7 @@ RTL changes of release 2.0
 
 RTL freeze stands for release 2.0. Each change answers path groups of run G0
 (release 1.2's layouts at 1,000 ps, in the run record), a finding above, or a
-miss of a later 2.0 layout, and each passes the twelve runs of the locked
+miss of a later 2.0 layout, and each passed the twelve runs of release 1.1's
 bench at 0.997 ns (``make bench-1ghz-all``).
 
 .. list-table::

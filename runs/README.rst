@@ -791,6 +791,83 @@ slices included. Overflow is global routing's, DRC the detailed router's count.
      -
      - 0
      - 71,407
+   * - M1
+     - 296c97c (1.3, 2.0)
+     - bench
+     - the twelve runs with the four new tests, in the simulator on 1.2's,
+       1.3's and 2.0's RTL: the four fail on 1.2's and pass on both mended
+       releases
+     -
+     -
+     -
+     -
+     -
+     -
+   * - CI10
+     - 3bbf586 (1.3)
+     - CI
+     - clean clone, ``.ci/run``: 7 passed, 4 failed (a timing check of the
+       bench in the two-state simulator, and the mutant check's reading of
+       the slice)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - L1
+     - 296c97c (1.3)
+     - csched_slice
+     - routed, in 1.1's outline (flow's figures)
+     - +18.3
+     -
+     - +12.0
+     -
+     - 0
+     - 10,608
+   * - L1
+     - be02390 (1.3)
+     - csched
+     - routed, global route with congestion left (2,150 edges) and closed
+       by detailed routing (flow's figures)
+     - +36.9
+     -
+     - +19.3
+     - 2,150
+     - 0
+     - 71,407
+   * - SO33
+     - be02390 (1.3)
+     - csched_slice_v13 (L1)
+     - whole sign-off with ``--record``, ``SIGNOFF PASS``
+     - +40.1
+     - 0.0
+     - +10.5
+     -
+     - 0
+     - 10,608
+   * - SO34
+     - be02390 (1.3)
+     - csched_v13 (L1)
+     - whole sign-off with ``--record``, ``SIGNOFF FAIL``: clocks at port
+       registers, 68.7 ps against 58.8 ps (pending)
+     - +37.6
+     - 0.0
+     - +15.0
+     -
+     - 0
+     - 71,407
+   * - CI11
+     - be02390 (1.3)
+     - CI
+     - clean clone, ``.ci/run``, empty ``HOME``: 11 passed, 0 failed
+       (about 45 minutes)
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
@@ -827,3 +904,5 @@ Records
 * :doc:`r5-so32-release-2.0-signoff`: release 2.0 through ``make signoff``
   from an empty ``build/`` (R5), the fixes it called for, the grid trials
   and the port-register trials, and the top's sign-off SO32.
+* :doc:`m1-so34-release-1.3`: release 1.3, the four RTL mends, their tests on
+  both releases, the layouts of L1 and the sign-off runs SO33 and SO34.

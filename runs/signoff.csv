@@ -152,6 +152,31 @@ csched_slice_eco1,setup_slack_ns,0.034582
 csched_slice_eco1,synth_cells,12182
 csched_slice_eco1,timed_endpoints,24311
 csched_slice_eco1,wire_length_um,90078.5
+csched_slice_v13,bench_beats_per_full_wave,8
+csched_slice_v13,bench_cycles,7994
+csched_slice_v13,bench_launch_lanes_per_cycle,4
+csched_slice_v13,bench_random_lanes_per_cycle,2.6327
+csched_slice_v13,bench_random_mean_wave_size,21.8566
+csched_slice_v13,bench_random_records_per_cycle,2.5827
+csched_slice_v13,bench_skew_id_records_per_cycle,1.1662
+csched_slice_v13,bench_skew_slice_records_per_cycle,1.087
+csched_slice_v13,bench_starved_wave_latency_cycles,239
+csched_slice_v13,bench_storage_full_records_held,2182
+csched_slice_v13,bench_suspend_records_per_cycle,4
+csched_slice_v13,bench_workload_window_end_ns,7340
+csched_slice_v13,bench_workload_window_start_ns,3813.18
+csched_slice_v13,cell_area_um2,2137.11
+csched_slice_v13,core_area_um2,10385.6
+csched_slice_v13,die_area_um2,10608.4
+csched_slice_v13,excepted_endpoints,0
+csched_slice_v13,exceptions,5
+csched_slice_v13,hold_slack_ns,0.010515
+csched_slice_v13,period_ns,1.176
+csched_slice_v13,power_mw,31.9443
+csched_slice_v13,setup_slack_ns,0.040123
+csched_slice_v13,synth_cells,12977
+csched_slice_v13,timed_endpoints,24878
+csched_slice_v13,wire_length_um,95016.7
 csched_v12,bench_beats_per_full_wave,8
 csched_v12,bench_cycles,7994
 csched_v12,bench_launch_lanes_per_cycle,4
@@ -178,3 +203,29 @@ csched_v12,setup_slack_ns,0.0371
 csched_v12,synth_cells,12032
 csched_v12,timed_endpoints,49949
 csched_v12,wire_length_um,980081
+csched_v13,bench_beats_per_full_wave,8
+csched_v13,bench_cycles,7994
+csched_v13,bench_launch_lanes_per_cycle,4
+csched_v13,bench_random_lanes_per_cycle,2.6327
+csched_v13,bench_random_mean_wave_size,21.8566
+csched_v13,bench_random_records_per_cycle,2.5827
+csched_v13,bench_skew_id_records_per_cycle,1.1662
+csched_v13,bench_skew_slice_records_per_cycle,1.087
+csched_v13,bench_starved_wave_latency_cycles,239
+csched_v13,bench_storage_full_records_held,2182
+csched_v13,bench_suspend_records_per_cycle,4
+csched_v13,bench_workload_window_end_ns,7340
+csched_v13,bench_workload_window_start_ns,3813.18
+csched_v13,cell_area_um2,4030.85
+csched_v13,core_area_um2,71217.1
+csched_v13,die_area_um2,71407.5
+csched_v13,excepted_endpoints,1204
+csched_v13,exceptions,11
+csched_v13,hold_slack_ns,0.015001
+csched_v13,max_delays_ns,21.176
+csched_v13,period_ns,1.176
+csched_v13,power_mw,242.203
+csched_v13,setup_slack_ns,0.037592
+csched_v13,synth_cells,12089
+csched_v13,timed_endpoints,49974
+csched_v13,wire_length_um,990330
