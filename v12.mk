@@ -37,7 +37,7 @@ V12_FLOOR := $(addprefix flow/csched/,outline.tcl strip.tcl pins.tcl macros.tcl 
 V12_PLACE := flow/csched/scan_chains.tcl flow/common/dont_use.tcl $(COMMON_PLACE)
 V12_CTS := flow/common/cts_detach.tcl flow/common/cts_repair.tcl flow/csched/cts_ports.tcl
 V12_GRT := flow/csched/grt_repair.tcl
-V12_ROUTE := flow/csched/route_eco.tcl tools/hooks/route_hold.tcl flow/csched/route_stubs.tcl flow/csched/parasitics.tcl
+V12_ROUTE := flow/csched/route_eco.tcl tools/hooks/route_hold.tcl flow/csched/route_stubs.tcl flow/csched/parasitics.tcl flow/csched/route_ports.tcl
 V12_FINAL := $(FINAL_SCRIPTS) $(V12_SLICE_GDS)
 
 # One stage: $(1) name, $(2) stage before it, $(3) its own inputs, $(4)

@@ -35,6 +35,12 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# From release 1.3 on, port registers that routing left outside sign-off's
+# window are fed from other nets of the tree (ROUTE_PORTS_TCL).
+if {[info exists ::env(ROUTE_PORTS_TCL)]} {
+    source $::env(ROUTE_PORTS_TCL)
+}
+
 # A load that sees too slow an edge gets a buffer halfway along its wire.
 # The flow's design repair would do it too, but on the routed top it also
 # buffered some 2,500 nets against coupling.
@@ -152,6 +158,9 @@ extract_wires 5_2_route_eco_after
 puts "route_eco: after repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+if {[info exists ::env(ROUTE_PORTS_TCL)]} {
+    route_ports_report "after repair"
+}
 
 # Release 2.0 repairs once more from the routed wires (ROUTE_SECOND_TCL).
 if {[info exists ::env(ROUTE_SECOND_TCL)]} {

@@ -13,3 +13,10 @@ SLICE_AIM = $(SLICE_VIEWS)
 # after the router's congestion iterations. The route goes on to detailed
 # routing, which must close them with no violation.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# Port registers that routing leaves outside 50 ps of the mean clock
+# arrival, against sign-off's 58.8 (5% of the period), are fed from other
+# nets of the tree on the routed top, before its repairs. Run SO34 found
+# two, on one leaf over the north channel, at +68.7 ps.
+export ROUTE_PORTS_TCL = $(FLOW_DIR)/csched/route_ports.tcl
+export ROUTE_PORT_LIMIT = 50
