@@ -216,16 +216,16 @@ csched_v13,bench_storage_full_records_held,2182
 csched_v13,bench_suspend_records_per_cycle,4
 csched_v13,bench_workload_window_end_ns,7340
 csched_v13,bench_workload_window_start_ns,3813.18
-csched_v13,cell_area_um2,4030.85
+csched_v13,cell_area_um2,4029.63
 csched_v13,core_area_um2,71217.1
 csched_v13,die_area_um2,71407.5
 csched_v13,excepted_endpoints,1204
 csched_v13,exceptions,11
-csched_v13,hold_slack_ns,0.015001
+csched_v13,hold_slack_ns,0.016017
 csched_v13,max_delays_ns,21.176
 csched_v13,period_ns,1.176
-csched_v13,power_mw,242.203
-csched_v13,setup_slack_ns,0.037592
+csched_v13,power_mw,242.199
+csched_v13,setup_slack_ns,0.038945
 csched_v13,synth_cells,12089
 csched_v13,timed_endpoints,49974
-csched_v13,wire_length_um,990330
+csched_v13,wire_length_um,990310
