@@ -868,6 +868,49 @@ slices included. Overflow is global routing's, DRC the detailed router's count.
      -
      -
      -
+   * - L2
+     - 14f0f1c (1.3)
+     - csched
+     - routed as L1, with the route repair feeding one late leaf of port
+       registers from another tree net (flow's figures, after repair)
+     - +37.1
+     -
+     - +19.3
+     -
+     - 0
+     - 71,407
+   * - SO35
+     - 14f0f1c (1.3)
+     - csched_v13 (L2)
+     - whole sign-off with ``--record``, stopped after its clocks check,
+       which failed only on the stale pending row for port skew
+     -
+     -
+     -
+     -
+     -
+     - 71,407
+   * - SO36
+     - f4c096c (1.3)
+     - csched_v13 (L2)
+     - whole sign-off with ``--record``, ``SIGNOFF PASS``, 30 checks
+     - +38.9
+     - 0.0
+     - +16.0
+     -
+     - 0
+     - 71,407
+   * - R6
+     - 290111a (1.3)
+     - both
+     - ``make release``: ``SIGNOFF PASS`` for ``csched_slice_v13`` (30
+       checks) and ``csched_v13`` (31 checks)
+     -
+     -
+     -
+     -
+     - 0
+     -
 
 Records
 -------
@@ -906,3 +949,7 @@ Records
   and the port-register trials, and the top's sign-off SO32.
 * :doc:`m1-so34-release-1.3`: release 1.3, the four RTL mends, their tests on
   both releases, the layouts of L1 and the sign-off runs SO33 and SO34.
+* :doc:`l2-so36-release-1.3-top`: release 1.3's top with the route stage
+  that feeds late port registers from another tree net (L2), its sign-off
+  runs SO35 and SO36, the checks, measurements and hand-off on it (K2),
+  and the release run R6.
