@@ -210,13 +210,16 @@ A list is closed and becomes a wave when:
 
 A full list goes first, except that after each full list a slice launches an
 over-age list next, if it has one whose ID has no full list waiting. Over-age
-lists leave oldest first. An over-age list is launched within AGE_LIMIT + 64
-cycles of its oldest record's arrival, plus 16 cycles for each wave that its
-slice launches first. Cycles in which ``launch_valid`` is high do not count.
-A record that arrives in the cycle its list is closed starts the next list. The
-waves of one ID leave in the order their lists were closed, so the records of
-one ID from one port leave in waves whose order is that of acceptance. Records
-of one ID accepted later at the same port never leave in an earlier wave.
+lists leave oldest first, except that lists whose oldest records arrived less
+than one scan round apart (32 cycles, 34 in release 2.0) may leave in the order
+in which the scan finds them. An over-age list is launched within
+AGE_LIMIT + 64 cycles of its oldest record's arrival, plus 16 cycles for each
+wave that its slice launches first. Cycles in which ``launch_valid`` is high do
+not count. A record that arrives in the cycle its list is closed starts the
+next list. The waves of one ID leave in the order their lists were closed, so
+the records of one ID from one port leave in waves whose order is that of
+acceptance. Records of one ID accepted later at the same port never leave in an
+earlier wave.
 
 Each slice holds 512 records. When the records of one slice are spread over N
 active IDs that fill at equal rates and close in turn, the slice needs about

@@ -160,7 +160,8 @@ youngest drops out when all three are full. After a slot empties, a list that
 the scan passed over while the slots were full may be older than the lists
 that refill it until the scan has been round once more. So the first slot is
 offered only while fewer than three slots were emptied in the last round. A
-lone over-age list is offered as soon as the scan finds it.
+lone over-age list is offered as soon as the scan finds it, so of lists that go
+over age within one round of each other, the first found can leave first.
 
 Taking an open list clears that ID's table entry. A push to the same ID in the
 same cycle starts the new list.
